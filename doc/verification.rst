@@ -342,6 +342,16 @@ write that must be seen by a run is placed before the first request of the
 run two earlier. It also checks that each targeted saturation occurs in
 ``limits`` and that the 129 outcomes of each rewrite differ.
 
+Memories are undefined at power-up and after a core reset, so before each
+frame ``gen_cases.py`` checks that the command entries, voice contexts and
+presets that the frame reads have all been written, and stops if not. The
+resampler tables are left out of this check, because which phases a voice
+reads depends on its fraction. The check was seen to fail on the ``stalls``
+case before that case cleared the contexts of voices 9 to 42: its first
+command entry sets the voice-count field (bits [13:8]) and runs 43 voices,
+of which only 0 to 8 had been written. The gate-level runs of sign-off,
+which start from random memory, failed on that case for this reason.
+
 ``test_model.py`` checks the model against hand-worked values: the clamps and
 pair ranges, a unity biquad, a single resampler tap, the table end
 (T16 = T15), interpolation, the mean-square clamps, the ramp, the drain order,

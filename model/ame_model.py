@@ -293,6 +293,7 @@ class Engine:
         self.context = [[0] * 24 for _ in range(64)]
         self.coeff = [0] * 512
         self.commands = [0] * 256
+        self.written = set()
         self.reset()
 
     def reset(self):
@@ -308,6 +309,8 @@ class Engine:
     # register and memory access
     def write(self, address, data):
         data &= MASK32
+        if address >= COMMAND_BASE:
+            self.written.add(address)
         if COMMAND_BASE <= address < COMMAND_BASE + 0x400:
             self.commands[(address - COMMAND_BASE) >> 2] = data
         elif COEFF_BASE <= address < COEFF_BASE + 0x800:

@@ -128,10 +128,30 @@ class Case:
             self.check(am.context_address(voice, w))
 
     # frames
+    def _require_written(self):
+        """Memories start undefined, so a frame may read only words that firmware has written."""
+        engine = self.engine
+        needed = set()
+        for entry in range(256):
+            needed.add(am.command_address(entry))
+            if engine.commands[entry] >> 30 >= am.COMMAND_END:
+                break
+        for step in engine.walk():
+            if step[0] == "voice":
+                v = step[1]
+                preset = (engine.context[v][8] >> 16) & 0xF
+                needed.update(am.context_address(v, w) for w in range(24))
+                needed.update(am.coeff_address(256 + 16 * preset + w) for w in range(16))
+        missing = sorted(needed - engine.written)
+        if missing:
+            raise SystemExit(f"{self.name}: frame {self.frames} reads {len(missing)} words that were never written, "
+                             f"the first at {missing[0]:04x}")
+
     def frame(self, actions=(), irq_mask=0x1F, stop_in_drain=None):
         seg = self.current
         assert seg["flags"] & FLAG_FRAME
         engine = self.engine
+        self._require_written()
         walk = [step[1] for step in engine.walk() if step[0] == "voice"]
         actions = list(actions)
         writes = {}
@@ -165,6 +185,7 @@ class Case:
         seg = self.current
         assert seg["flags"] & FLAG_SIGNATURE
         engine = self.engine
+        self._require_written()
         walk = engine.walk()
         assert [s[0] for s in walk] == ["voice", "drain", "end"]
         word = (action.address - am.COEFF_BASE) >> 2
@@ -645,6 +666,11 @@ def case_stalls():
 
     # reserved command ends the frame; ignored bits in the others
     case.begin(FLAG_FRAME, stall_factor=12)
+
+    # Clear the contexts of voices 9 to 42, which bits [13:8] of the first entry also run.
+    # Context memory is undefined after reset and the first segment wrote only voices 0 to 8.
+    for v in range(9, 43):
+        case.write_context(v, [0] * 24)
     case.write_commands([voice(0) | 0x2AAAAA00, DRAIN | 0x15555555, voice(1), RESERVED | 0x0ABCDEF,
                          voice(2), DRAIN, END])
     case.frame()
