@@ -136,13 +136,16 @@ ROUTED_DEF := build/route/$(DESIGN).def
 
 route-global: $(GLOBAL_ROUTE_DB)
 
-$(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route.tcl flow/common.tcl
+$(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route.tcl flow/common.tcl flow/regions.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	ROUTE_STEP=global $(OPENROAD_RUN) -log build/route/global.log flow/route.tcl
 
 route: $(ROUTED_DB)
 
-# ROUTE_ITERATIONS bounds the detailed router's repair iterations (empty: the router's own limit)
+# ROUTE_ITERATIONS bounds the detailed router's repair iterations (empty: the router's own limit),
+# and ANTENNA_ROUNDS the antenna repairs after it (2). For experiments only, the scripts also read
+# PLACE_DENSITY, PLACE_ROUTABILITY and CHANNEL_DENSITY (global placement), ROUTE_ADJUSTMENTS,
+# CLOCK_LAYERS, ROUTE_CUGR and ROUTE_CONGESTION_ITERATIONS (global routing); no stamp tracks them.
 ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
 
@@ -155,7 +158,7 @@ ECO_DEF := build/eco/$(DESIGN).def
 
 eco: $(ECO_DB)
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log build/eco/eco.log flow/eco.tcl
 
@@ -216,3 +219,17 @@ xcheck: $(NETLIST)
 
 check-targets: $(TARGETS_DB) $(VIEWS)
 	CHECK_DB=$(TARGETS_DB) timeout 900 $(OPENROAD_RUN) scripts/check_targets.tcl
+
+# Whole sign-off of the layout and its GDS, then the own checks; fails when either fails
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+SIGNOFF_LAYOUT := $(if $(filter eco,$(LAYOUT)),eco/eco,route/routed)
+
+.PHONY: signoff
+
+signoff: $(GDS) $(LAYOUT_DB)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) scan-sim xcheck check-targets SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
+	exit $$status

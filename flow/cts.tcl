@@ -3,7 +3,7 @@
 read_db build/place/placed.odb
 set stage_corners {slow fast}
 source flow/common.tcl
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 
 # Estimate wires on the channel layers, route clocks on met3 and met4
 source $platform_dir/setRC.tcl
@@ -123,7 +123,7 @@ puts "Clock trees added $tree_buffers cells"
 # Read the constraints again, so that port budgets count from the propagated mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Before timing repair"

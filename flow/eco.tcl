@@ -4,17 +4,17 @@ read_db build/route/routed.odb
 set stage_corners {slow fast}
 source flow/common.tcl
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source flow/regions.tcl
+set_routing_layers -signal met1-met4 -clock [env_or CLOCK_LAYERS met3-met4]
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.25 0.2 0.1 0.1}] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Keep repair away from probe, power-domain, tri-state, latch, enable and clock-gate cells
 set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* */*dlx* */*dlr* */*edfx* */*sedf* */*fill* */*tap* */*decap*}]

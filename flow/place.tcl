@@ -9,7 +9,11 @@ if {$step eq "global"} {
 source flow/common.tcl
 source flow/regions.tcl
 source flow/scan.tcl
-read_constraints constraints/func.sdc
+if {$step eq "global"} {
+    read_constraints constraints/func.sdc
+} else {
+    read_constraints constraints/flow.sdc
+}
 
 # Estimate wires on the channel layers, route signals on met1 to met4 only
 source $platform_dir/setRC.tcl
@@ -33,11 +37,25 @@ if {$step eq "global"} {
     # nets once, late, because each reweighting rebuffers every net of the design.
     # CI places without timing (PLACE_TIMING=0) to stay near its time budget, since its checks do not
     # depend on where timing pulls the cells.
+    set density [env_or PLACE_DENSITY 0.65]
+    set placer_args [list -density $density -pad_left 1 -pad_right 1]
     if {![info exists ::env(PLACE_TIMING)] || $::env(PLACE_TIMING)} {
-        global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30} \
-            -density 0.65 -pad_left 1 -pad_right 1
-    } else {
-        global_placement -density 0.65 -pad_left 1 -pad_right 1
+        lappend placer_args -timing_driven -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow {30}
+    }
+    if {[env_or PLACE_ROUTABILITY 0]} {
+        lappend placer_args -routability_driven
+    }
+
+    # Keep the row channels that cross the center macro column light, so that their tracks carry the
+    # nets that cross that column. The placer filled them (the highest density of run a13), and the
+    # global route then overflowed over the center column's macros: 1,102 of the 1,150 nets across
+    # that column ended in those channels. The blockages bind the global placer only, and go before
+    # repair and legalization.
+    set channel_density [env_or CHANNEL_DENSITY 25]
+    set channel_blockages [center_channel_blockages $channel_density]
+    global_placement {*}$placer_args
+    foreach blockage $channel_blockages {
+        odb::dbBlockage_destroy $blockage
     }
 
     # Stitch the scan chains by placement and drive the scan enables

@@ -176,3 +176,50 @@ proc report_regions {file} {
         $block_pct $::utilization_target_pct $worst $::region_limit_pct $file]
     return $worst
 }
+
+# Value of an environment variable, or a default when it is unset or empty
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Partial placement blockages, at most max_density percent full, over the row channels between the
+# halos of the center macro column; returns the blockages made (none at 100%)
+proc center_channel_blockages {max_density} {
+    if {$max_density >= 100} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set third [expr {([$core xMax] - [$core xMin]) / 3.0 / $dbu}]
+    set core_left [expr {[$core xMin] / double($dbu)}]
+    set left ""
+    set right ""
+    foreach inst [block_macros] {
+        lassign [halo_box $inst] x1 y1 x2 y2
+        set center [expr {($x1 + $x2) / 2.0}]
+        if {$center < $core_left + $third || $center > $core_left + 2 * $third} continue
+        set left [expr {$left eq "" ? $x1 : min($left, $x1)}]
+        set right [expr {$right eq "" ? $x2 : max($right, $x2)}]
+    }
+    if {$left eq ""} {
+        error "no macro in the center column"
+    }
+    set regions [floorplan_regions]
+    set made {}
+    foreach name {south_band channel_south channel_north} {
+        if {![dict exists $regions $name]} {
+            error "the floorplan has no region $name"
+        }
+        lassign [dict get $regions $name] x1 y1 x2 y2
+        set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setMaxDensity $max_density
+        lappend made $blockage
+        puts [format "Placement blockage at %s%% over %s from %.1f to %.1f um" $max_density $name $left $right]
+    }
+    return $made
+}

@@ -8,21 +8,21 @@ if {$step eq "global"} {
 }
 set stage_corners {slow fast}
 source flow/common.tcl
+source flow/regions.tcl
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
 # Route signals on met1 to met4 and clocks on met3 and met4, leaving met5 to the grid
 source $platform_dir/setRC.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock [env_or CLOCK_LAYERS met3-met4]
 
 # Reserve part of the lower layers' tracks for the detailed router's pin access
-# The stock 0.2 on every layer gives the router too little room on met1 and met2 of a flat block,
-# and these values apply here only, so that the placer never saw them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# A reserve of 0.45 and 0.35 on met1 and met2 left 42,212 of overflow in the channels, and 0.25
+# and 0.2 left 18,889 (run record a15). These values apply here only, so that the placer never saw them.
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.25 0.2 0.1 0.1}] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 file mkdir build/route/reports
 set block [ord::get_db_block]
@@ -33,7 +33,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$step eq "global"} {
     # Route globally, and stop on any overflow
     set start [clock seconds]
-    if {[catch {global_route -congestion_iterations 15 -allow_congestion -congestion_report_file build/route/reports/congestion.rpt -verbose} message]} {
+    set router_args {}
+    if {[env_or ROUTE_CUGR 0]} {
+        lappend router_args -use_cugr
+    }
+    if {[catch {global_route {*}$router_args -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 15] -allow_congestion -congestion_report_file build/route/reports/congestion.rpt -verbose} message]} {
         puts "Global routing overflows; markers are in build/route/reports/congestion.rpt"
         error $message
     }
@@ -68,8 +72,8 @@ detailed_route {*}$iteration_args \
     -output_drc build/route/reports/drc.rpt -verbose 1
 puts [format "Detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
-# Repair antennas that the detailed routes left, and route again, twice at most
-for {set round 1} {$round <= 2} {incr round} {
+# Repair antennas that the detailed routes left, and route again, twice at most (ANTENNA_ROUNDS)
+for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 2]} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after detailed routing"

@@ -6,10 +6,14 @@ design = "design.json"
 # Give each tool three times its usual time, because the block is flat at about 90,000 cells
 patience = 3
 
-# The routed database and its GDS
+# Layout under sign-off: the routed database, or the ECO's (-D layout=eco/eco)
+[vars]
+layout = "route/routed"
+
+# The layout's database and its GDS
 [files]
 synth = "build/synth/narrows_ame.v"
-odb = "build/route/routed.odb"
+odb = "build/$layout.odb"
 gds = "build/gds/narrows_ame.gds"
 
 [[mode]]

@@ -1,0 +1,147 @@
+Runs a15 to a17: channel blockages, the flow SDC and the router's reserve
+=========================================================================
+
+These runs built the netlist of run a13 on its floorplan with the flow of
+commit 25eedf9 plus the changes below, on four threads each, side by side.
+They differ only in how the global placer spreads the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement
+   * - a15
+     - density 0.65, channels across the center column at most 25% full
+   * - a16
+     - as a15, and routability-driven
+   * - a17
+     - density 0.55, channels across the center column at most 25% full
+
+Cause
+-----
+
+Run a13's global route overflowed over the macros of the center column
+(``u_coeff``, ``u_context1``, ``u_mix_bank0``) and in the channel above
+``u_coeff``. Of the 1,150 nets whose pins lie on both sides of a line
+through that column (x = 1,340 um), only 48 ran from one vertical channel
+to the other; the other 1,102 ended on cells that the placer had put into
+the row channels between the column's macros, which are also the only
+horizontal tracks across the column. The placement blockages
+(``center_channel_blockages`` in ``flow/regions.tcl``) bind the global
+placer only and are removed before repair and legalization.
+
+All three runs also read ``constraints/flow.sdc`` from repair onwards: the
+functional constraints with ``scan_en`` left free, so that repair_design
+buffers the scan enable (about 7,500 slew misses on it before) and
+repair_timing fixes hold on the scan inputs, which the shift mode of
+sign-off times.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a13
+     - a15
+     - a16
+     - a17
+   * - Placed WNS / TNS (ns)
+     - -3.78 / -189
+     - -2.98 / -612
+     - -3.25 / -653
+     - -3.91 / -1,804
+   * - Utilization after placement
+     - 44.5%
+     - 45.9%
+     - 46.8%
+     - 47.2%
+   * - Highest region
+     - 59.4%
+     - 59.9%
+     - 53.9%
+     - 54.8%
+   * - WNS after the tree and repair, slow (ns)
+     - 0.00
+     - -0.19
+     - -0.12
+     - -0.10
+   * - Hold after repair, fast (ns)
+     - 0.042
+     - 0.016
+     - 0.029
+     - 0.029
+   * - core_clk skew after the tree, slow (ns)
+     - 1.51
+     - 1.31
+     - 1.46
+     - 1.40
+   * - Global-route wire length (m)
+     - 6.10
+     - 6.64
+     - 7.05
+     - 7.28
+   * - Global-route overflow
+     - 47,662
+     - 42,212
+     - 40,812
+     - 45,426
+   * - WNS with global routes, slow (ns)
+     - -1.34
+     - -3.17
+     - -3.48
+     - -2.12
+
+Utilization rose by 1.4 to 2.7 points, because repair now buffers the scan
+enable's tree and adds hold buffers on the scan paths. The blockages moved
+the overflow but did not remove it, and spreading the cells lengthened the
+wires by 9 to 19%.
+
+The router's reserve
+--------------------
+
+The global route of run a15 was repeated from its clock-tree database with
+other layer adjustments (the share of each layer's tracks that the global
+router leaves to the detailed router), in ``flow/route.tcl`` through
+``ROUTE_ADJUSTMENTS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - met1 / met2 / met3 / met4
+     - Overflow
+     - WNS (ns)
+   * - a15
+     - 0.45 / 0.35 / 0.10 / 0.10
+     - 42,212
+     - -3.17
+   * - a15 g1
+     - 0.25 / 0.20 / 0.10 / 0.10
+     - 18,889
+     - -2.51
+   * - a15 g2
+     - as g1, clocks on met1 to met4
+     - 18,592
+     - -2.38
+   * - a15 g3
+     - 0.15 / 0.15 / 0.05 / 0.05
+     - 11,926
+     - -2.93
+
+Run g4 (as g1 with ``global_route -use_cugr``) routed in 21 s but left
+46,180 nets with overflow, and was not taken further.
+
+What is left
+------------
+
+With every reserve, the overflow that remains lies over the macros, where
+all four routing layers are blocked. The nets behind it are mostly two-pin
+nets between wire buffers that repair_design put on the straight line
+between a driver and its loads, and that legalization then moved to the two
+sides of a macro (for example ``wire27408`` above ``u_coeff`` at y = 1,049
+um driving ``wire27409`` below it at y = 608 um). Such a net needs a detour
+of several hundred microns round the macro, which the global router does
+not find in its search window. Repair that keeps buffers in the channels
+that the wire will take, or a floorplan with wider channels, is needed.
