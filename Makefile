@@ -151,6 +151,7 @@ export ROUTE_ITERATIONS
 
 $(ROUTED_DB) $(ROUTED_DEF) &: $(GLOBAL_ROUTE_DB) flow/route.tcl
 	ROUTE_STEP=detail $(OPENROAD_RUN) -log build/route/detail.log flow/route.tcl
+	PICTURE_DB=$(ROUTED_DB) xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -exit flow/pictures.tcl
 
 # Timing ECO on the routed database, with sign-off's parasitics where a sign-off run left them
 ECO_DB := build/eco/eco.odb
@@ -219,6 +220,12 @@ xcheck: $(NETLIST)
 
 check-targets: $(TARGETS_DB) $(VIEWS)
 	CHECK_DB=$(TARGETS_DB) timeout 900 $(OPENROAD_RUN) scripts/check_targets.tcl
+
+# Outline figures at RTL freeze from the routed cell area: 42% at 1.6 to 1, and revision B's strip
+outline: $(LAYOUT_DB)
+	CHECK_DB=$(LAYOUT_DB) timeout 900 $(OPENROAD_RUN) scripts/outline.tcl
+
+.PHONY: outline
 
 # Whole sign-off of the layout and its GDS, then the own checks; fails when either fails
 SIGNOFF_OUT ?= build/signoff/full

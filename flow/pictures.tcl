@@ -20,3 +20,19 @@ gui::set_heatmap Placement ShowLegend 1
 gui::set_heatmap Placement rebuild
 save_image -area $area -width 800 $folder/density.png
 puts "Wrote $folder/layout.png and $folder/density.png"
+
+# Show the signal wires of a routed database
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    save_image -area $area -width 1600 $folder/routed.png
+    puts "Wrote $folder/routed.png"
+}

@@ -133,6 +133,46 @@ router leaves to the detailed router), in ``flow/route.tcl`` through
 Run g4 (as g1 with ``global_route -use_cugr``) routed in 21 s but left
 46,180 nets with overflow, and was not taken further.
 
+A larger outline
+----------------
+
+Run a18 placed the same netlist as run a15, with the same settings, on an
+outline of 2,740 by 1,712.5 um (about the 42% outline of the cell area after
+the tree, 2,722 by 1,701 um). The extra width went to the vertical channels
+(305 and 276 um) and the extra height to the row channels (125 and 216 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a15
+     - a18
+   * - Utilization after placement
+     - 45.9%
+     - 39.5%
+   * - Highest region
+     - 59.9%
+     - 58.0%
+   * - Placed WNS / TNS (ns)
+     - -2.98 / -612
+     - -3.98 / -984
+   * - WNS after the tree and repair, slow (ns)
+     - -0.19
+     - -0.27
+   * - core_clk skew after the tree, slow (ns)
+     - 1.31
+     - 0.99
+   * - Overflow, reserve 0.45 / 0.35 / 0.1 / 0.1
+     - 42,212
+     - 27,455
+   * - Overflow, reserve 0.25 / 0.2 / 0.1 / 0.1
+     - 18,889
+     - 12,174
+
+The larger outline removes about a third of the overflow at either reserve,
+and shortens the clock tree's spread by a quarter, but does not reach a
+route without overflow either.
+
 What is left
 ------------
 
