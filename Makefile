@@ -230,13 +230,14 @@ outline: $(LAYOUT_DB)
 # Whole sign-off of the layout and its GDS, then the own checks; fails when either fails
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := $(if $(filter eco,$(LAYOUT)),eco/eco,route/routed)
 
 .PHONY: signoff
 
 signoff: $(GDS) $(LAYOUT_DB)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-sim xcheck check-targets SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status
