@@ -380,6 +380,16 @@ multipliers, and the netlist with scan, taps and repair buffers reached
 about 690,000 um2 after placement on the trial outline. The outline is set
 from the measured cell area of the routed design at RTL freeze.
 
+At RTL freeze the routed layout of run a15 holds 795,417 um2 of standard
+cells (``make outline``), 48.2% of the free area above. The outline that
+gives 42% at 1.6 to 1, with the macros, halos and core margin unchanged, is
+2,722 by 1,701.25 um (4,630,803 um2, free area about 1,894,000 um2), and it
+binds the next layout of revision A. Revision B then removes a north strip
+of 87.6 um, one eighth of that free area, for an outline of 2,722 by
+1,613.65 um. Global routing on a similar outline (2,740 by 1,712.5 um, run
+a18) still overflowed by 12,174, so the channel widths within the frozen
+outline remain to be set.
+
 Revision B removes a strip from the north edge whose area is one eighth of
 revision A's free area, 204,900 um2 or 77 um on this outline. The
 macros are placed again with narrower channels, and the south, west and east

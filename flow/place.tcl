@@ -32,7 +32,7 @@ file mkdir build/place/reports
 if {$step eq "global"} {
     # Place timing-driven at a density above the design's own (0.60 with padding), so that connected
     # cells can gather, yet low enough that no region passes 60% of real cell area.
-    # At 0.55 the placer had to spread every unit evenly over the channels (runs/placement_first.rst).
+    # At 0.55 the placer had to spread every unit evenly over the channels (run record First placement).
     # Keep the placer's trial buffering virtual, so that only repair_design adds buffers, and reweight
     # nets once, late, because each reweighting rebuffers every net of the design.
     # CI places without timing (PLACE_TIMING=0) to stay near its time budget, since its checks do not

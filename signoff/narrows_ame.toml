@@ -94,7 +94,7 @@ reason = "response, held while the acknowledge is high, and loaded into the AHB 
 
 # Throughput at five shared multipliers, the count that trial synthesis set
 # The locked goals are written for seven; at five the requirements take one voice-sample every six cycles
-# and four passes per frame (doc/plan.rst, Throughput).
+# and four passes per frame (Narrows-AME plan, Throughput).
 [[goal]]
 figure = "pass_cycles_five_multipliers"
 value = "bench_pass_cycles"
@@ -103,3 +103,10 @@ max = 52384
 [[goal]]
 figure = "bench_four_pass_frame_cycles"
 max = 218666
+
+# Outline of revision A at RTL freeze: 42% utilization at 1.6 to 1 for the routed cell area of
+# run a15 (795,417 um2), rounded up to 2,722 x 1,701.25 um (Narrows-AME plan, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+min = 4630802
+max = 4630803

@@ -113,9 +113,11 @@ placed database and the floorplan check.
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, scan chains, layers |
 | `make budget` | Cell area by floorplan region and nets across channel cuts |
 | `make cts` | Clock trees, then setup and hold repair at both corners |
-| `make route-global`, `make route` | Global routing, then detailed routing, antenna repair and fill (`ROUTE_ITERATIONS=N` bounds the router) |
+| `make route-global`, `make route` | Global routing, then detailed routing, antenna repair and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna repairs) |
 | `make gds`, `make handoff`, `make eco` | GDS stream, hand-off views (LEF, netlist, SDC, SPEF, Liberty per corner), timing ECO on the routed database |
 | `make scan-sim`, `make xcheck`, `make check-targets` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets |
+| `make signoff` | The whole `signoff run` on the layout and its GDS (`LAYOUT=eco` for the ECO's), then the three own checks; fails if either fails |
+| `make outline` | Cell area, free area, the outline that gives 42% at 1.6 to 1, and revision B's strip, from the layout |
 | `python3 model/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 model/schedule.py check` | Checks the multiplier schedules for 5, 6 and 7 |
 
