@@ -409,8 +409,17 @@ What is not checked
 Surviving mutants
 -----------------
 
-The mutant check passes (``signoff run --only mutants``, commit 2a697a7) with
-two survivors, both of which change no output in any reachable state, so no
+In the whole sign-off run of run a15 (commit 2628a6a) the mutant check
+passes with two survivors, both in control logic. Survivor 94 is survivor
+93 below under a new number. Survivor 93 inverts the window phase that
+loads ``target`` in ``ame_filter_volume`` (line 134), so that ``target``
+loads in every other cycle of the window instead. It most likely changes no
+output, because the slot's volume and the slot tag that select ``target``
+hold steady across the window, but this has not been proved, and no test
+aims at it yet.
+
+The mutant check of commit 2a697a7 (``signoff run --only mutants``) had two
+survivors, both of which change no output in any reachable state, so no
 test can catch them:
 
 - Survivor 13 inverts bit 2 of the pitch step at the comparison with 1024 in

@@ -131,7 +131,8 @@ router leaves to the detailed router), in ``flow/route.tcl`` through
      - -2.93
 
 Run g4 (as g1 with ``global_route -use_cugr``) routed in 21 s but left
-46,180 nets with overflow, and was not taken further.
+46,180 nets with overflow, and run g5 (as g1 with 60 congestion iterations
+in place of 15) ended at 22,675, worse than g1. Neither was taken further.
 
 A larger outline
 ----------------
@@ -185,3 +186,33 @@ um driving ``wire27409`` below it at y = 608 um). Such a net needs a detour
 of several hundred microns round the macro, which the global router does
 not find in its search window. Repair that keeps buffers in the channels
 that the wire will take, or a floorplan with wider channels, is needed.
+
+Detailed route of run a15
+-------------------------
+
+The global route of run a15 g1 was routed in detail on eight threads with
+``ROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0``: the router's first pass only, no
+antenna repair. Two longer attempts were stopped. With two repair
+iterations and an antenna round, the markers went 119,400, 86,505 and
+82,936, and the antenna round (902 nets, 900 diodes) then started the
+router's passes over the whole block again at about 50 minutes a pass,
+which did not fit the time left for the sign-off run. The layout below is
+therefore the dirtiest of the three, and it was chosen only so that a whole
+sign-off run could be made on a routed and streamed database.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 119400.
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0   9916      0   3657      0   4805      0   1632
+   Short                0     13  49521    164  16880    430  17776    205   3500
+   [INFO ANT-0002] Found 907 net violations.
+   Corner slow, clock core_clk: WNS -2.893 ns, TNS -561.271 ns, 730 failing endpoints, hold -0.561 ns
+   Corner fast, clock core_clk: WNS 0.000 ns, TNS 0.000 ns, 0 failing endpoints, hold -0.478 ns
+   Corner slow, clock core_clk: latency 3.514 to 5.602 ns, skew 2.088 ns
+
+The wire length is 5.0 m (met1 1.93, met2 1.66, met3 1.05, met4 0.36 m)
+with 640,623 vias. Shorts on met1 to met3 make up three quarters of the
+markers, where the global route had left overflow. The routed picture is
+``doc/routed.png``, and the global route's congestion map
+``doc/a15_congestion.svg``.

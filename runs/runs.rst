@@ -241,3 +241,93 @@ defines it.
      - 45.2% (37.5% after global placement)
      - 58,667
      - ``a14.rst``
+   * - a15
+     - detailed placement
+     - -2.98
+     - -612
+     -
+     - none (not routed)
+     - not routed
+     - 45.9% (37.5% after global placement)
+     - 58,595
+     - ``a15.rst``
+   * - a15 CTS
+     - clock trees and timing repair
+     - -0.19
+     - -0.40
+     - 0.016 (fast)
+     - none (not routed)
+     - not routed
+     - 48.2% (with the trees)
+     - 58,595
+     - ``a15.rst``
+   * - a15 GRT
+     - global route, reserve 0.45 / 0.35
+     - -3.17
+     - -550
+     - -0.486 (slow)
+     - 42,212
+     - not routed
+     -
+     - 58,595
+     - ``a15.rst``
+   * - a15 g1
+     - global route, reserve 0.25 / 0.2
+     - -2.51
+     - -438
+     - -0.408 (slow), -0.341 (fast)
+     - 18,889
+     - not routed
+     -
+     - 58,595
+     - ``a15.rst``
+   * - a15 DRT
+     - detailed route, first pass only
+     - -2.89
+     - -561
+     - -0.561 (slow), -0.478 (fast)
+     - 18,889 (global)
+     - 119,400 after the first pass, 907 antenna nets
+     - 48.2% (the tree's cells; fill left out)
+     - 58,595
+     - ``a15.rst``
+   * - a16
+     - global route, routability-driven placement
+     - -3.48
+     - -778
+     - -0.670 (slow)
+     - 40,812
+     - not routed
+     - 46.8% after placement
+     - 58,595
+     - ``a15.rst``
+   * - a17
+     - global route, placement density 0.55
+     - -2.12
+     - -791
+     - -0.342 (slow)
+     - 45,426
+     - not routed
+     - 47.2% after placement
+     - 58,595
+     - ``a15.rst``
+   * - a18
+     - global route, outline 2,740 x 1,712.5 um
+     - -6.29
+     - -989
+     - -0.339 (slow)
+     - 27,455
+     - not routed
+     - 39.5% after placement
+     - 58,595
+     - ``a15.rst``
+   * - a18 g1
+     - global route, reserve 0.25 / 0.2
+     - -4.73
+     - -564
+     - -0.611 (slow)
+     - 12,174
+     - not routed
+     -
+     - 58,595
+     - ``a15.rst``
