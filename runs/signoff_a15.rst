@@ -115,7 +115,25 @@ Two misses have causes of their own:
 Own checks
 ----------
 
-OWN_CHECKS_RESULT
+``make signoff`` then ran the own checks on the same layout:
+
+::
+
+   SCAN SHIFT PASS: build/route/routed.odb, six chains of 1419 1419 1418 1418 1418 1418 flip-flops (185 s)
+   XCHECK PASS: build/synth/narrows_ame.v (22 s)
+   FAIL utilization 48.2% (795417 um2 of cells in 1651068 um2 free), target 42%
+   ok   254 south, 18 west, 2 east and no north pins; west and east pins reach 607.0 um at most
+   FAIL core_clk at the slow corner: insertion delay 3.699 to 5.336 ns, skew 1.637 ns; insertion delay above 4.5 ns, skew above 0.6 ns
+   FAIL core_clk at the fast corner: insertion delay 1.474 to 2.194 ns, skew 0.720 ns; skew above 0.6 ns
+   ok   fabric_clk at the slow corner: insertion delay 1.400 to 1.586 ns, skew 0.186 ns
+
+The target check fails on utilization and on the core clock tree, both
+pending rows. The SDC limits slew only by a design-wide maximum transition,
+which sign-off's electrical check already measures on the clock paths at
+every corner and mode, so the target check sets no clock-path slew target
+of its own. Sign-off gives 767,775 um2 of cells (``cell_area_um2``), the
+own check 795,417 um2, because the plan counts every cell but fill and
+decap, tap cells included.
 
 Not run
 -------

@@ -37,11 +37,12 @@ The routed layout still has the earlier outline (2,650 x 1,656.25 um), so
 the outline goal is open until the next layout.
 
 The bench, coverage and mutant figures come from `.ci/run` on a clean clone
-of commit 071f91c. The layout figures come from run a15, built from the
-flow of commit 2628a6a (the stages up to the clock trees are those of
-commit b777eb7) with `ROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0`, and the
-sign-off figures from `make signoff SIGNOFF_ARGS=--record` on it. Each
-figure names its run in `runs/`.
+of commit d7bc677. The layout of run a15 was built with the placement and
+clock-tree stages of commit b777eb7 and the routing stage of commit 811d291
+(`ROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0`), on the netlist that synthesis gives
+at this version. Its GDS and the whole sign-off run with the own checks come
+from `make signoff SIGNOFF_ARGS=--record` at commit 2628a6a (run record "Whole
+sign-off run of run a15"). Each figure names its run in `runs/`.
 
 Closed:
 
