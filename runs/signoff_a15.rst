@@ -15,7 +15,14 @@ Result
 The verdict was ``SIGNOFF FAIL``: routing, antenna, drc, lvs, slack,
 clocks, electrical and goals failed, and rtl was open on its pending row.
 The layout misses had no pending rows when the run started, because they
-were not known yet. Each now has one with its figure.
+were not known yet. Each now has one with its figure. The same run,
+repeated on the same layout and GDS with the pending list of commit d7bc677
+(``signoff run signoff/narrows_ame.toml -j 8 -D layout=route/routed``),
+ended as follows, with the record check passing against ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN narrows_ame (not signed off): 21 passed; open: rtl, routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

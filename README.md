@@ -42,7 +42,10 @@ clock-tree stages of commit b777eb7 and the routing stage of commit 811d291
 (`ROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0`), on the netlist that synthesis gives
 at this version. Its GDS and the whole sign-off run with the own checks come
 from `make signoff SIGNOFF_ARGS=--record` at commit 2628a6a (run record "Whole
-sign-off run of run a15"). Each figure names its run in `runs/`.
+sign-off run of run a15"). That run ended `SIGNOFF FAIL`, because its
+layout misses had no pending rows yet. Repeated with the pending list of
+commit d7bc677, it ends `SIGNOFF OPEN`: 21 checks pass and every miss is on
+the list. Each figure names its run in `runs/`.
 
 Closed:
 
