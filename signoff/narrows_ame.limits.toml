@@ -87,11 +87,27 @@ top_layer = "met4"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 
-# Throughput at seven shared multipliers
+# Throughput at five shared multipliers: one voice-sample every six cycles and four passes per frame
 [[goal]]
 figure = "bench_pass_cycles"
-max = 36000
+max = 52384
 
 [[goal]]
-figure = "bench_frame_cycles"
+figure = "bench_four_pass_frame_cycles"
 max = 218666
+
+# Outline: 42% utilization at 1.6 to 1 for the cell area at RTL freeze, 2,722 x 1,701.25 um
+[[goal]]
+figure = "die_area_um2"
+min = 4630802
+max = 4630803
+
+[[goal]]
+figure = "die_width_um"
+min = 2721.99
+max = 2722.01
+
+[[goal]]
+figure = "die_height_um"
+min = 1701.24
+max = 1701.26

@@ -3,7 +3,8 @@
 include = "signoff/narrows_ame.limits.toml"
 design = "design.json"
 
-# Give each tool three times its usual time, because the block is flat at about 90,000 cells
+# Give each tool three times its usual time, because the block is flat: about 59,000 cells from
+# synthesis and about 97,000 instances routed, with taps, trees, repair buffers and fill
 patience = 3
 
 # Layout under sign-off: the routed database, or the ECO's (-D layout=eco/eco)
@@ -91,22 +92,3 @@ reason = "request fields, held from before the request rises until the acknowled
 scheme = "qualified"
 from = ["bus_read_data", "u_register_bridge.response_error"]
 reason = "response, held while the acknowledge is high, and loaded into the AHB slave's registers when the synchronized acknowledge rises"
-
-# Throughput at five shared multipliers, the count that trial synthesis set
-# The locked goals are written for seven; at five the requirements take one voice-sample every six cycles
-# and four passes per frame (Narrows-AME plan, Throughput).
-[[goal]]
-figure = "pass_cycles_five_multipliers"
-value = "bench_pass_cycles"
-max = 52384
-
-[[goal]]
-figure = "bench_four_pass_frame_cycles"
-max = 218666
-
-# Outline of revision A at RTL freeze: 42% utilization at 1.6 to 1 for the routed cell area of
-# run a15 (795,417 um2), rounded up to 2,722 x 1,701.25 um (Narrows-AME plan, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-min = 4630802
-max = 4630803
