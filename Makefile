@@ -53,7 +53,7 @@ synth: $(NETLIST)
 $(NETLIST): flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(VIEWS)
 	@mkdir -p $(@D)
 	$(YOSYS) -q -l build/synth/synth.log -c flow/synth.tcl
-	@awk '/ cells$$/ {print "Synthesis: " $$1 " cells against the planned 38,000"; exit}' build/synth/cells.rpt
+	@awk '/ cells$$/ {print "Synthesis: " $$1 " cells against the 48,722 of trial synthesis at five multipliers"; exit}' build/synth/cells.rpt
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(FLOORPLAN_DB)
@@ -62,9 +62,15 @@ $(FLOORPLAN_DB): $(NETLIST) flow/floorplan.tcl flow/common.tcl flow/south_pin_or
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log build/floorplan/floorplan.log flow/floorplan.tcl
 
-# Cell area by region and nets across channel cuts, both revisions
+# Cell area by cluster and nets across every cut, for revision A and for revision B's outline
+BUDGET_B_DIR := build/budget_b
+
 budget: $(FLOORPLAN_DB) flow/budget.tcl flow/regions.tcl
 	$(OPENROAD_RUN) -log build/floorplan/budget.log flow/budget.tcl
+	@mkdir -p $(BUDGET_B_DIR)
+	REVISION=B FLOORPLAN_DIR=$(BUDGET_B_DIR) $(OPENROAD_RUN) -log $(BUDGET_B_DIR)/floorplan.log flow/floorplan.tcl
+	BUDGET_DB=$(BUDGET_B_DIR)/floorplan.odb BUDGET_REPORT=$(BUDGET_B_DIR)/budget.rpt \
+		$(OPENROAD_RUN) -log $(BUDGET_B_DIR)/budget.log flow/budget.tcl
 
 # Power grid
 pdn: $(PDN_DB)

@@ -1,70 +1,59 @@
 # Region budget of narrows_ame before placement
 
-read_db build/floorplan/floorplan.odb
+set budget_db [expr {[info exists ::env(BUDGET_DB)] ? $::env(BUDGET_DB) : "build/floorplan/floorplan.odb"}]
+set budget_report [expr {[info exists ::env(BUDGET_REPORT)] ? $::env(BUDGET_REPORT) : "build/floorplan/reports/budget.rpt"}]
+read_db $budget_db
 source flow/regions.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Planned home of each unit, by the hierarchy of its registers; the longest matching prefix wins
-set unit_zones {
-    u_ahb_slave                 south
-    u_register_bridge           south
-    u_registers                 south
-    u_core_reset_sync           south
-    u_fabric_reset_sync         south
-    u_core.u_fetch              south
-    u_core.u_mix_output         south
-    u_core.u_sequencer          sequencer
-    u_command_list              sequencer
-    u_core.u_memory_arbiter     voice
-    u_core.u_pipeline           voice
-    u_core.u_pipeline.g_send    sends
+# Cell area grows by repair, clock trees and hold buffers. Run a15 went from 590,027 um2 of logic on
+# its floorplan (scan flip-flops and tie cells included, taps apart) to 767,775 um2 routed.
+set repair_growth [expr {767775.0 / 590027.0}]
+
+# Cluster of each unit, by the hierarchy of its cells; the longest matching prefix wins
+set unit_clusters {
+    u_                          voice
     u_core                      voice
-    u_context                   voice
-    u_coeff                     voice
-    u_mix_bank                  sends
-}
-set zone_maps {
-    plan {
-        south       {south_band}
-        sequencer   {west_middle west_center_middle}
-        voice       {channel_north}
-        sends       {channel_south west_center_south center_east_south west_center_middle center_east_middle}
-    }
-    widened {
-        south       {south_band}
-        sequencer   {west_middle}
-        voice       {channel_north west_center_north center_east_north west_center_middle center_east_middle}
-        sends       {channel_south west_center_south center_east_south}
-    }
+    u_core.u_pipeline.g_send    mix
+    u_core.u_pipeline.u_send    mix
+    u_core.u_mix_output         mix
+    u_core.u_gain_loader        mix
+    u_gain_loader               mix
+    u_context0                  mix
+    u_mix_bank                  mix
 }
 
 proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
-proc zone_of_name {name} {
+proc cluster_of_name {name} {
     set best ""
     set best_length -1
-    foreach {prefix zone} $::unit_zones {
+    foreach {prefix cluster} $::unit_clusters {
         if {[string match $prefix* $name] && [string length $prefix] > $best_length} {
-            set best $zone
+            set best $cluster
             set best_length [string length $prefix]
         }
     }
     return $best
 }
 
-# Give every cell the zone of its nearest named neighbour through signal nets of modest fanout
-puts "Attributing cells to units"
-set zone_of [dict create]
+proc is_tap {inst} {
+    return [string match *tap* [[$inst getMaster] getName]]
+}
+
+# Give every unnamed cell the cluster of its nearest named neighbour through signal nets of modest fanout
+puts "Attributing cells to clusters"
+set cluster_of [dict create]
 set queue {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![counted_cell $inst]} continue
-    set zone [zone_of_name [plain_name $inst]]
-    if {$zone ne ""} {
-        dict set zone_of $inst $zone
+    if {[[$inst getMaster] isBlock] || ![counted_cell $inst] || [is_tap $inst]} continue
+    set cluster [cluster_of_name [plain_name $inst]]
+    if {$cluster ne ""} {
+        dict set cluster_of $inst $cluster
         lappend queue $inst
     }
 }
@@ -72,14 +61,15 @@ set named [llength $queue]
 while {[llength $queue]} {
     set next {}
     foreach inst $queue {
-        set zone [dict get $zone_of $inst]
+        set cluster [dict get $cluster_of $inst]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {[dict exists $zone_of $neighbour] || [[$neighbour getMaster] isBlock] || ![counted_cell $neighbour]} continue
-                dict set zone_of $neighbour $zone
+                if {[dict exists $cluster_of $neighbour] || [[$neighbour getMaster] isBlock]
+                    || ![counted_cell $neighbour] || [is_tap $neighbour]} continue
+                dict set cluster_of $neighbour $cluster
                 lappend next $neighbour
             }
         }
@@ -87,198 +77,157 @@ while {[llength $queue]} {
     set queue $next
 }
 
-# Sum the cell area of each zone
-set zone_area [dict create south 0.0 sequencer 0.0 voice 0.0 sends 0.0 unplaced 0.0]
-set counted 0
+# Sum the logic area of each cluster
+set logic_area [dict create voice 0.0 mix 0.0 unattributed 0.0]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![counted_cell $inst]} continue
+    if {[[$inst getMaster] isBlock] || ![counted_cell $inst] || [is_tap $inst]} continue
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    set zone [expr {[dict exists $zone_of $inst] ? [dict get $zone_of $inst] : "unplaced"}]
-    dict set zone_area $zone [expr {[dict get $zone_area $zone] + $area}]
-    incr counted
+    set cluster [expr {[dict exists $cluster_of $inst] ? [dict get $cluster_of $inst] : "unattributed"}]
+    dict set logic_area $cluster [expr {[dict get $logic_area $cluster] + $area}]
 }
-puts "$counted cells, $named named, [dict size $zone_of] attributed"
 
-# Stack of horizontal channels and macro rows, south to north, for revision B's shorter outline
-set regions_a [floorplan_regions]
-set core [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_width [expr {[$core dx] / double($dbu)}]
-set free_a [free_area]
-set strip [expr {$free_a / 8.0 / [expr {[[$block getDieArea] dx] / double($dbu)}]}]
-set channel_height 0.0
-foreach name {south_band channel_south channel_north north_strip} {
-    if {[dict exists $regions_a $name]} {
-        lassign [dict get $regions_a $name] x1 y1 x2 y2
-        set channel_height [expr {$channel_height + $y2 - $y1}]
+# Taps stand where the floorplan put them
+set parts [floorplan_parts]
+set tap_area [dict create voice 0.0 mix 0.0 center 0.0]
+foreach inst [$block getInsts] {
+    if {![is_tap $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach {cluster name part} $parts {
+        lassign $part x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            dict set tap_area $cluster [expr {[dict get $tap_area $cluster] + [box_area [list 0 0 [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]]}]
+            break
+        }
     }
 }
-set channel_scale [expr {($channel_height - $strip) / $channel_height}]
 
-# Revision B: every horizontal channel narrows by the same factor, macro rows keep their height
-proc revision_b_y {y} {
-    set shift 0.0
-    foreach name {south_band channel_south channel_north north_strip} {
-        if {![dict exists $::regions_a $name]} continue
-        lassign [dict get $::regions_a $name] x1 y1 x2 y2
-        if {$y <= $y1} break
-        set inside [expr {min($y, $y2) - $y1}]
-        set shift [expr {$shift + $inside * (1.0 - $::channel_scale)}]
-    }
-    return [expr {$y - $shift}]
-}
-
-proc scaled_regions {regions revision} {
-    if {$revision eq "A"} {
-        return $regions
-    }
-    set scaled {}
-    foreach {name box} $regions {
-        lassign $box x1 y1 x2 y2
-        lappend scaled $name [list $x1 [revision_b_y $y1] $x2 [revision_b_y $y2]]
-    }
-    return $scaled
-}
-
-proc box_centre {box} {
-    lassign $box x1 y1 x2 y2
-    return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
-}
-
-set report [open build/floorplan/reports/budget.rpt w]
+set report [open $budget_report w]
 proc out {line} {
     puts $::report $line
     puts $line
 }
 
-out [format "Standard-cell area by planned zone (um2): %s" [join [lmap {zone area} $zone_area {format "%s %.0f" $zone $area}] ", "]]
+set die [$block getDieArea]
+out [format "Region budget of %s: die %.2f x %.2f um, free area %.0f um2" $budget_db \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [free_area]]
+out [format "Logic area from the netlist (um2): voice %.0f, mix %.0f, unattributed %.0f; after repair x %.3f (run a15)" \
+    [dict get $logic_area voice] [dict get $logic_area mix] [dict get $logic_area unattributed] $repair_growth]
 
-foreach {map_name zone_regions} $zone_maps {
-    foreach revision {A B} {
-        set regions [scaled_regions $regions_a $revision]
-        out ""
-        out "Revision $revision, $map_name zones"
-        if {$revision eq "B"} {
-            out [format "North strip removed: %.1f um; horizontal channels scaled by %.3f" $strip $channel_scale]
-        }
+# Cluster utilization after repair: the unattributed logic spread by cluster area
+set cluster_area [dict create voice 0.0 mix 0.0 center 0.0]
+foreach {cluster name part} $parts {
+    dict set cluster_area $cluster [expr {[dict get $cluster_area $cluster] + [box_area $part]}]
+}
+set outer_area [expr {[dict get $cluster_area voice] + [dict get $cluster_area mix]}]
+out ""
+out [format "%-8s %12s %12s %12s %8s" cluster area_um2 logic_um2 taps_um2 util_pct]
+set total 0.0
+foreach cluster {voice mix center} {
+    set area [dict get $cluster_area $cluster]
+    set logic 0.0
+    if {$cluster ne "center"} {
+        set logic [expr {$repair_growth * ([dict get $logic_area $cluster] + [dict get $logic_area unattributed] * $area / $outer_area)}]
+    }
+    set taps [dict get $tap_area $cluster]
+    set total [expr {$total + $logic + $taps}]
+    set pct [expr {100.0 * ($logic + $taps) / $area}]
+    set flag [expr {$pct > $region_limit_pct ? "  over the limit" : ""}]
+    out [format "%-8s %12.0f %12.0f %12.0f %8.1f%s" $cluster $area $logic $taps $pct $flag]
+}
+out [format "%-8s %12.0f %12.0f %12s %8.1f" block [free_area] $total - [expr {100.0 * $total / [free_area]}]]
 
-        # Region utilization: each zone's cells spread over its regions by area, the rest over the whole block
-        set free 0.0
-        foreach {name box} $regions {
-            set free [expr {$free + [box_area $box]}]
-        }
-        set spread [expr {[dict get $zone_area unplaced] / $free}]
-        set region_cells [dict create]
-        dict for {zone names} $zone_regions {
-            set area 0.0
-            foreach name $names {
-                set area [expr {$area + [box_area [dict get $regions $name]]}]
-            }
-            foreach name $names {
-                set share [expr {[box_area [dict get $regions $name]] / $area}]
-                if {![dict exists $region_cells $name]} {
-                    dict set region_cells $name 0.0
-                }
-                dict set region_cells $name [expr {[dict get $region_cells $name] + $share * [dict get $zone_area $zone]}]
-            }
-        }
-        out [format "%-22s %10s %10s %8s" region area_um2 cells_um2 util_pct]
-        set total 0.0
-        foreach {name box} $regions {
-            set area [box_area $box]
-            set cells [expr {([dict exists $region_cells $name] ? [dict get $region_cells $name] : 0.0) + $spread * $area}]
-            set total [expr {$total + $cells}]
-            set flag [expr {$area > 0 && 100.0 * $cells / $area > $region_limit_pct ? "  over limit" : ""}]
-            out [format "%-22s %10.0f %10.0f %8.1f%s" $name $area $cells [expr {$area > 0 ? 100.0 * $cells / $area : 0}] $flag]
-        }
-        out [format "%-22s %10.0f %10.0f %8.1f" block $free $total [expr {100.0 * $total / $free}]]
-
-        # Nets across the macro rows (through the vertical channels) and columns (through the horizontal ones)
-        set vertical_tracks [expr {1.0 / 0.46 + 1.0 / 0.92}]
-        set horizontal_tracks [expr {1.0 / 0.34 + 1.0 / 0.68}]
-        set crossings [dict create]
-        set cuts {}
-        foreach row {south middle north} {
-            set channels [lsearch -all -inline -regexp [dict keys $regions] "^(west|west_center|center_east|east)_$row\$"]
-            lassign [dict get $regions [lindex $channels 0]] x1 y1 x2 y2
-            lappend cuts [list row $row [expr {($y1 + $y2) / 2.0}] $channels]
-        }
-        set column_edges [lsort -real -unique [lmap inst [block_macros] {expr {[[$inst getBBox] xMax] / double($dbu)}}]]
-        foreach column {west center east} edge $column_edges {
-            set x [expr {$edge - 683.1 / 2.0}]
-            lappend cuts [list column $column $x [lsearch -all -inline -regexp [dict keys $regions] {^(south_band|channel_south|channel_north|north_strip)$}]]
-        }
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 50} continue
-            set points {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[[$inst getMaster] isBlock]} {
-                    set box [$iterm getBBox]
-                    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-                    if {$revision eq "B"} {
-                        lset point 1 [revision_b_y [lindex $point 1]]
-                    }
-                    lappend points $point
-                } elseif {[dict exists $zone_of $inst]} {
-                    lappend points [box_centre [dict get $regions [lindex [dict get $zone_regions [dict get $zone_of $inst]] 0]]]
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-            }
-            if {[llength $points] < 2} continue
-            set xs [lmap point $points {lindex $point 0}]
-            set ys [lmap point $points {lindex $point 1}]
-            set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-            set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            foreach cut $cuts {
-                lassign $cut kind name position channels
-                set values [expr {$kind eq "row" ? $ys : $xs}]
-                if {[tcl::mathfunc::min {*}$values] >= $position || [tcl::mathfunc::max {*}$values] <= $position} continue
-                set nearest ""
-                set distance Inf
-                foreach channel $channels {
-                    lassign [box_centre [dict get $regions $channel]] cx cy
-                    set gap [expr {$kind eq "row" ? abs($cx - $mean_x) : abs($cy - $mean_y)}]
-                    if {$gap < $distance} {
-                        set distance $gap
-                        set nearest $channel
-                    }
-                }
-                dict incr crossings "$name $nearest"
-            }
-        }
-        out [format "%-8s %-22s %8s %8s %8s" cut channel nets tracks use_pct]
-        foreach cut $cuts {
-            lassign $cut kind name position channels
-            set cut_nets 0
-            set cut_tracks 0.0
-            foreach channel $channels {
-                lassign [dict get $regions $channel] x1 y1 x2 y2
-                set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-                    [expr {[$core xMax] / double($dbu)}] [revision_b_y [expr {[$core yMax] / double($dbu)}]]]
-                if {$revision eq "A"} {
-                    lset core_box 3 [expr {[$core yMax] / double($dbu)}]
-                }
-                # Wires may cross the halos, which keep out only cells
-                if {$kind eq "row"} {
-                    set span [expr {$x2 - $x1 + ($x1 > [lindex $core_box 0] + 0.01 ? $region_halo : 0) + ($x2 < [lindex $core_box 2] - 0.01 ? $region_halo : 0)}]
-                    set tracks [expr {$span * $vertical_tracks}]
-                } else {
-                    set span [expr {$y2 - $y1 + ($y1 > [lindex $core_box 1] + 0.01 ? $region_halo : 0) + ($y2 < [lindex $core_box 3] - 0.01 ? $region_halo : 0)}]
-                    set tracks [expr {$span * $horizontal_tracks}]
-                }
-                set nets [expr {[dict exists $crossings "$name $channel"] ? [dict get $crossings "$name $channel"] : 0}]
-                set flag [expr {$nets > $tracks ? "  over" : ""}]
-                out [format "%-8s %-22s %8d %8.0f %8.1f%s" $name $channel $nets $tracks [expr {100.0 * $nets / $tracks}] $flag]
-                set cut_nets [expr {$cut_nets + $nets}]
-                set cut_tracks [expr {$cut_tracks + $tracks}]
-            }
-            out [format "%-8s %-22s %8d %8.0f %8.1f" $name "all channels" $cut_nets $cut_tracks [expr {100.0 * $cut_nets / $cut_tracks}]]
+# Nets across each cut, with each cluster's logic at the middle of its channel and macro and port pins
+# where they stand. A cut through the center column is crossed on horizontal tracks in the bands; a
+# cut through a macro row is crossed on vertical tracks in the channels and strips.
+proc part_box {name} {
+    foreach {cluster part box} $::parts {
+        if {$part eq $name} {
+            return $box
         }
     }
+    error "no part $name"
+}
+proc box_centre {box} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+set cluster_point [dict create voice [box_centre [part_box voice_channel]] mix [box_centre [part_box mix_channel]]]
+lassign [part_box center_south_band] center_left - center_right -
+set cuts [list [list column center [expr {($center_left + $center_right) / 2.0}] \
+    {center_south_band center_channel_south center_channel_north center_north_strip}]]
+foreach row {south middle north} band {south_band channel_south channel_north} next {channel_south channel_north north_strip} {
+    set low [lindex [part_box west_$band] 3]
+    set high [lindex [part_box west_$next] 1]
+    lappend cuts [list row $row [expr {($low + $high) / 2.0}] {west_strip voice_channel mix_channel east_strip}]
+}
+
+set crossings [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 50} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        } elseif {[dict exists $cluster_of $inst]} {
+            lappend points [dict get $cluster_point [dict get $cluster_of $inst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set points [lsort -unique $points]
+    if {[llength $points] < 2} continue
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach cut $cuts {
+        lassign $cut kind name position channels
+        set values [expr {$kind eq "row" ? $ys : $xs}]
+        if {[tcl::mathfunc::min {*}$values] >= $position || [tcl::mathfunc::max {*}$values] <= $position} continue
+        set nearest ""
+        set distance Inf
+        foreach channel $channels {
+            lassign [box_centre [part_box $channel]] cx cy
+            set gap [expr {$kind eq "row" ? abs($cx - $mean_x) : abs($cy - $mean_y)}]
+            if {$gap < $distance} {
+                set distance $gap
+                set nearest $channel
+            }
+        }
+        dict incr crossings "$name $nearest"
+    }
+}
+
+# Tracks: met3 (0.68 um) across the center column, met2 (0.46 um) and met4 (0.92 um) across a row.
+# Wires may cross the halos, which keep out only cells, so a channel's span includes them.
+out ""
+out [format "%-8s %-22s %8s %8s %8s" cut channel nets tracks use_pct]
+foreach cut $cuts {
+    lassign $cut kind name position channels
+    set cut_nets 0
+    set cut_tracks 0.0
+    foreach channel $channels {
+        lassign [part_box $channel] x1 y1 x2 y2
+        if {$kind eq "row"} {
+            set span [expr {$x2 - $x1 + ($channel in {voice_channel mix_channel} ? 2 * $region_halo : $region_halo)}]
+            set tracks [expr {$span * (1.0 / 0.46 + 1.0 / 0.92)}]
+        } else {
+            set span [expr {$y2 - $y1 + ($channel in {center_channel_south center_channel_north} ? 2 * $region_halo : $region_halo)}]
+            set tracks [expr {$span / 0.68}]
+        }
+        set nets [expr {[dict exists $crossings "$name $channel"] ? [dict get $crossings "$name $channel"] : 0}]
+        set flag [expr {$nets > $tracks / 2.0 ? "  over half" : ""}]
+        out [format "%-8s %-22s %8d %8.0f %8.1f%s" $name $channel $nets $tracks [expr {100.0 * $nets / $tracks}] $flag]
+        set cut_nets [expr {$cut_nets + $nets}]
+        set cut_tracks [expr {$cut_tracks + $tracks}]
+    }
+    out [format "%-8s %-22s %8d %8.0f %8.1f" $name "all channels" $cut_nets $cut_tracks [expr {100.0 * $cut_nets / $cut_tracks}]]
 }
 close $report

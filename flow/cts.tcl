@@ -116,7 +116,7 @@ foreach entry $sram_clock_pins {
 }
 
 # Legalize the tree's buffers
-detailed_placement
+detailed_placement -max_displacement {1500 400}
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Clock trees added $tree_buffers cells"
 
@@ -143,7 +143,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 puts [format "Hold repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Legalize the repair
-detailed_placement
+detailed_placement -max_displacement {1500 400}
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend held $inst
 }
-detailed_placement
+detailed_placement -max_displacement {1500 400}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -12,10 +12,20 @@ read_verilog build/synth/$design.v
 link_design $design
 read_constraints constraints/func.sdc
 
-# Outline of revision A, core 10 um inside the die
-# The trial outline (2,500 x 1,562.5 um) left 60% utilization after repair (run record a05), so each side is 6% longer.
-set die_width 2650.0
-set die_height 1656.25
+# Outline and channel heights of each revision, core 10 um inside the die
+# Revision A was frozen at 42% of the routed cell area of run a15 (Narrows-AME plan, Floorplan). Revision B
+# takes its 86.91 um strip from the south band (30 um), the north strip and the two row channels.
+set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "A"}]
+set outlines {
+    A {height 1701.25 south_band 110 channel_south 110 channel_north 130}
+    B {height 1614.34 south_band 80 channel_south 74 channel_north 118}
+}
+if {![dict exists $outlines $revision]} {
+    error "unknown revision $revision"
+}
+set outline [dict get $outlines $revision]
+set die_width 2722.0
+set die_height [dict get $outline height]
 set core_margin 10.0
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -29,19 +39,24 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set site_width 0.46
 set row_height 2.72
+set macro_halo 10.0
 
-# Channels around the three macro columns and rows, snapped down to the site and row grid
+# Columns and rows of macros around the voice channel (west) and the mix channel (east), snapped down
+# to the site and row grid. Widths and heights are those of the channels between the halos.
 set column_width 683.1
 set row_span 416.54
+set west_strip 11.0
+set voice_channel 455.0
+set mix_channel 115.0
 proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
-set column_left [list [snap [expr {$core_left + 45}] $core_left $site_width]]
-lappend column_left [snap [expr {[lindex $column_left 0] + $column_width + 260}] $core_left $site_width]
-lappend column_left [snap [expr {[lindex $column_left 1] + $column_width + 231}] $core_left $site_width]
-set row_bottom [list [snap [expr {$core_bottom + 98}] $core_bottom $row_height]]
-lappend row_bottom [snap [expr {[lindex $row_bottom 0] + $row_span + 95}] $core_bottom $row_height]
-lappend row_bottom [snap [expr {[lindex $row_bottom 1] + $row_span + 190}] $core_bottom $row_height]
+set column_left [list [snap [expr {$core_left + $west_strip + $macro_halo}] $core_left $site_width]]
+lappend column_left [snap [expr {[lindex $column_left 0] + $column_width + 2 * $macro_halo + $voice_channel}] $core_left $site_width]
+lappend column_left [snap [expr {[lindex $column_left 1] + $column_width + 2 * $macro_halo + $mix_channel}] $core_left $site_width]
+set row_bottom [list [snap [expr {$core_bottom + [dict get $outline south_band] + $macro_halo}] $core_bottom $row_height]]
+lappend row_bottom [snap [expr {[lindex $row_bottom 0] + $row_span + 2 * $macro_halo + [dict get $outline channel_south]}] $core_bottom $row_height]
+lappend row_bottom [snap [expr {[lindex $row_bottom 1] + $row_span + 2 * $macro_halo + [dict get $outline channel_north]}] $core_bottom $row_height]
 
 # Move each row and column to the nearest grid place whose macro edges cut the global router's 6.9 um
 # cells near their outer side. An edge deep inside a cell leaves that cell with no capacity on the
@@ -65,18 +80,23 @@ proc align_to_gcells {value origin pitch span low high far_low far_high} {
 }
 set column_left [lmap x $column_left {align_to_gcells $x $core_left $site_width $column_width 2.5 4.5 2.5 4.5}]
 set row_bottom [lmap y $row_bottom {align_to_gcells $y $core_bottom $row_height $row_span 4.8 6.7 0.2 2.3}]
+puts "Revision $revision: columns at [join $column_left {, }] um, rows at [join $row_bottom {, }] um"
 
 # Macro plan: wrapper instance, row (south first), column (west first), orientation
+# The voice cluster holds the west column and u_context2, the mix cluster the east column and the two
+# center banks. In the macro's own view port 0 has its control pins on the west edge and port 1 on the
+# east edge, so MY turns port 0 east. Every port 0 then faces its cluster's channel, u_coeff's read
+# port faces the voice channel, and the center banks' port 1 controls face the voice channel.
 set macro_plan {
-    u_mix_bank1     0 0 R0
-    u_mix_bank0     0 1 R0
-    u_mix_bank2     0 2 MY
-    u_command_list  1 0 MY
-    u_coeff         1 1 R0
-    u_mix_bank3     1 2 R0
-    u_context0      2 0 MY
-    u_context1      2 1 R0
-    u_context2      2 2 R0
+    u_command_list  0 0 MY
+    u_mix_bank0     0 1 MY
+    u_mix_bank1     0 2 R0
+    u_coeff         1 0 R0
+    u_mix_bank3     1 1 MY
+    u_mix_bank2     1 2 R0
+    u_context1      2 0 MY
+    u_context2      2 1 R0
+    u_context0      2 2 R0
 }
 
 # Find each SRAM by its master and its wrapper's name
@@ -95,8 +115,15 @@ proc find_macro {block wrapper masters} {
     return [lindex $found 0]
 }
 
+# Box of a wrapper's SRAM in microns
+proc macro_box {wrapper} {
+    set box [[find_macro [ord::get_db_block] $wrapper $::sram_masters] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
 # Place the macros on the site and row grid, each flush with its column's east edge
-set macro_halo 10.0
 set macros {}
 foreach {wrapper row column orientation} $macro_plan {
     set inst [find_macro $block $wrapper $sram_masters]
@@ -142,6 +169,19 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the row channels of the center column free for the nets that cross it, but for one row of
+# capture and write registers along each macro edge. These blockages are hard, so they hold through
+# repair and legalization as well as global placement.
+set center_boxes [lmap wrapper {u_mix_bank0 u_mix_bank3 u_context2} {macro_box $wrapper}]
+set center_west [expr {[lindex [lindex $center_boxes 0] 0] - $macro_halo}]
+set center_east [expr {[lindex [lindex $center_boxes 0] 2] + $macro_halo}]
+foreach lower [lrange $center_boxes 0 1] upper [lrange $center_boxes 1 2] {
+    set bottom [expr {[snap [expr {[lindex $lower 3] + $macro_halo - 1e-3}] $core_bottom $row_height] + 2 * $row_height}]
+    set top [expr {[snap [expr {[lindex $upper 1] - $macro_halo}] $core_bottom $row_height] - $row_height}]
+    create_blockage -region [list $center_west $bottom $center_east $top]
+    puts [format "Center channel blockage from %.2f to %.2f um" $bottom $top]
+}
+
 # Insert well taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
@@ -164,29 +204,47 @@ foreach line [split [read $order_file] \n] {
 close $order_file
 lappend groups $group
 
-# Spread the south pins west to east on met2, three pitches apart between interfaces
-set pin_pitch [expr {19 * 0.46}]
-set group_gap [expr {3 * $pin_pitch}]
-set south_count 0
-foreach group $groups {
-    incr south_count [llength $group]
+# Put each south group beside the logic that it serves, in the hub's order: AHB-Lite under the command
+# list and the registers, the fetch ports under the voice channel's south end, and the mix output packed
+# at five met2 pitches around the mix channel, so that it does not share the band under u_mix_bank1
+# with that macro's data edge.
+set voice_west [expr {[lindex [macro_box u_coeff] 2] + $macro_halo}]
+set voice_east [expr {[lindex [macro_box u_mix_bank3] 0] - $macro_halo}]
+set mix_west [expr {[lindex [macro_box u_mix_bank3] 2] + $macro_halo}]
+set mix_east [expr {[lindex [macro_box u_mix_bank2] 0] - $macro_halo}]
+set command_box [macro_box u_command_list]
+set group_places [list \
+    [expr {([lindex $command_box 0] + $voice_west) / 2.0}] 11 \
+    [expr {$voice_west + 0.3 * ($voice_east - $voice_west)}] 11 \
+    [expr {$voice_west + 0.7 * ($voice_east - $voice_west)}] 9 \
+    [expr {($mix_west + $mix_east) / 2.0}] 5]
+if {[llength $groups] != 4} {
+    error "the south pin order has [llength $groups] groups, not four"
 }
-set span [expr {($south_count - 1) * $pin_pitch + ([llength $groups] - 1) * $group_gap}]
-set x [expr {0.23 + round(($die_width - $span) / 2 / 0.46) * 0.46}]
-foreach group $groups {
+set previous_east 0.0
+set south_pins {}
+foreach group $groups {centre pitches} $group_places {
+    set pitch [expr {$pitches * 0.46}]
+    set span [expr {([llength $group] - 1) * $pitch}]
+    set x [expr {0.23 + round(($centre - $span / 2.0 - 0.23) / 0.46) * 0.46}]
+    if {$x < $previous_east + 2 * $pitch} {
+        error [format "south pin group of [lindex $group 0] would start at %.2f um, west of the group before it" $x]
+    }
     foreach name $group {
         if {[$block findBTerm $name] eq "NULL"} {
             error "south pin $name is not a port of $design"
         }
         place_pin -pin_name $name -layer met2 -location [list $x 1.0] -pin_size {0.28 2.0}
-        set x [expr {$x + $pin_pitch}]
+        lappend south_pins $name $x
+        set previous_east $x
+        set x [expr {$x + $pitch}]
     }
-    set x [expr {$x + $group_gap}]
 }
 
-# Put the west and east pins beside the channel above the south row, well below revision B's two thirds
-set side_pitch [expr {8 * 0.68}]
-set channel_middle [expr {[lindex $row_bottom 0] + $row_span + 35}]
+# Put the west and east pins beside the south band, whose height revision B keeps above 80 um, so that
+# both revisions have them at the same coordinates and well below two thirds of either height
+set side_pitch [expr {5 * 0.68}]
+set side_middle 52.0
 set west_pins {
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_mode scan_en core_rst_n core_clk fabric_clk fabric_rst_n
@@ -195,7 +253,7 @@ set west_pins {
 set east_pins {frame_strobe irq}
 foreach {side pins} [list west $west_pins east $east_pins] {
     set x [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
-    set y [expr {0.34 + round(($channel_middle - ([llength $pins] - 1) * $side_pitch / 2) / 0.68) * 0.68}]
+    set y [expr {0.34 + round(($side_middle - ([llength $pins] - 1) * $side_pitch / 2) / 0.68) * 0.68}]
     foreach name $pins {
         place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {2.0 0.3}
         set y [expr {$y + $side_pitch}]
@@ -217,8 +275,9 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 scan_replace
 
 # Save the database and reports
-file mkdir build/floorplan/reports
-set report [open build/floorplan/reports/macros.rpt w]
+set out_dir [expr {[info exists ::env(FLOORPLAN_DIR)] && $::env(FLOORPLAN_DIR) ne "" ? $::env(FLOORPLAN_DIR) : "build/floorplan"}]
+file mkdir $out_dir/reports
+set report [open $out_dir/reports/macros.rpt w]
 puts $report [format "%-28s %-36s %10s %10s %6s" instance master x_um y_um orient]
 foreach inst $macros {
     set box [$inst getBBox]
@@ -227,4 +286,4 @@ foreach inst $macros {
 }
 close $report
 report_design_area
-write_db build/floorplan/floorplan.odb
+write_db $out_dir/floorplan.odb

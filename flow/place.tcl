@@ -46,17 +46,7 @@ if {$step eq "global"} {
         lappend placer_args -routability_driven
     }
 
-    # Keep the row channels that cross the center macro column light, so that their tracks carry the
-    # nets that cross that column. The placer filled them (the highest density of run a13), and the
-    # global route then overflowed over the center column's macros: 1,102 of the 1,150 nets across
-    # that column ended in those channels. The blockages bind the global placer only, and go before
-    # repair and legalization.
-    set channel_density [env_or CHANNEL_DENSITY 25]
-    set channel_blockages [center_channel_blockages $channel_density]
     global_placement {*}$placer_args
-    foreach blockage $channel_blockages {
-        odb::dbBlockage_destroy $blockage
-    }
 
     # Stitch the scan chains by placement and drive the scan enables
     stitch_scan_chains
@@ -79,8 +69,9 @@ foreach port {scan_mode scan_en} {
 estimate_parasitics -placement
 repair_design
 
-# Legalize
-detailed_placement
+# Legalize, reaching far enough to take cells out of the center column's blocked row channels, where
+# global placement and wire buffers leave some (136 cells failed at the default reach in run a19)
+detailed_placement -max_displacement {1500 400}
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -24,63 +24,83 @@ proc halo_box {inst} {
         [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 
-# Channels between the macro halos: name and box in microns, clipped to the core
-proc floorplan_regions {} {
+# Parts of the free core area, by cluster: a list of cluster, part name and box in microns. The
+# voice cluster holds the west strip, the voice channel and the west column's bands; the mix cluster
+# the mix channel, the east strip and the east column's bands; the center column's bands carry the
+# nets between the clusters.
+proc floorplan_parts {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     lassign [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
         [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] core_x1 core_y1 core_x2 core_y2
 
-    # Group the macros into rows, south first
+    # Group the halo boxes into columns (west first) and rows (south first)
+    set boxes [lmap inst [block_macros] {halo_box $inst}]
+    if {[llength $boxes] != 9} {
+        error "expected nine macros, found [llength $boxes]"
+    }
+    set columns {}
+    foreach box [lsort -real -index 2 $boxes] {
+        if {[llength $columns] && [lindex $box 2] - [dict get [lindex $columns end] right] < 1.0} {
+            set column [lindex $columns end]
+            dict set column left [expr {min([dict get $column left], [lindex $box 0])}]
+            dict lappend column boxes $box
+            lset columns end $column
+        } else {
+            lappend columns [dict create left [lindex $box 0] right [lindex $box 2] boxes [list $box]]
+        }
+    }
     set rows {}
-    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [block_macros]] {
-        set box [halo_box $inst]
-        if {[llength $rows] && [lindex $box 1] < [dict get [lindex $rows end] top]} {
+    foreach box [lsort -real -index 1 $boxes] {
+        if {[llength $rows] && [lindex $box 1] - [dict get [lindex $rows end] bottom] < 1.0} {
             set row [lindex $rows end]
-            dict lappend row boxes $box
-            dict set row bottom [expr {min([dict get $row bottom], [lindex $box 1])}]
             dict set row top [expr {max([dict get $row top], [lindex $box 3])}]
             lset rows end $row
-        } else {
-            lappend rows [dict create boxes [list $box] bottom [lindex $box 1] top [lindex $box 3]]
+            continue
         }
+        lappend rows [dict create bottom [lindex $box 1] top [lindex $box 3]]
     }
-    if {[llength $rows] != 3} {
-        error "expected three macro rows, found [llength $rows]"
+    if {[llength $columns] != 3 || [llength $rows] != 3} {
+        error "expected three macro columns and three rows, found [llength $columns] and [llength $rows]"
     }
 
-    # Horizontal channels across the whole core
-    set row_names {south middle north}
-    set regions {}
-    set edges [list $core_y1]
+    # Bands between the rows, and the strips and channels between the columns
+    set band_edges [list $core_y1]
     foreach row $rows {
-        lappend edges [dict get $row bottom] [dict get $row top]
+        lappend band_edges [dict get $row bottom] [dict get $row top]
     }
-    lappend edges $core_y2
-    foreach name {south_band channel_south channel_north north_strip} {bottom top} $edges {
-        if {$top - $bottom > 0} {
-            lappend regions $name [list $core_x1 [expr {max($bottom, $core_y1)}] $core_x2 [expr {min($top, $core_y2)}]]
-        }
+    lappend band_edges $core_y2
+    set bands {}
+    foreach name {south_band channel_south channel_north north_strip} {bottom top} $band_edges {
+        lappend bands $name $bottom $top
+    }
+    lassign [lmap column $columns {dict get $column left}] west_left center_left east_left
+    lassign [lmap column $columns {dict get $column right}] west_right center_right east_right
+    set parts [list \
+        voice west_strip [list $core_x1 $core_y1 $west_left $core_y2] \
+        voice voice_channel [list $west_right $core_y1 $center_left $core_y2] \
+        mix mix_channel [list $center_right $core_y1 $east_left $core_y2] \
+        mix east_strip [list $east_right $core_y1 $core_x2 $core_y2]]
+    foreach {band bottom top} $bands {
+        if {$top - $bottom <= 0} continue
+        lappend parts voice west_$band [list $west_left $bottom $west_right $top]
+        lappend parts center center_$band [list $center_left $bottom $center_right $top]
+        lappend parts mix east_$band [list $east_left $bottom $east_right $top]
     }
 
-    # Vertical channels beside the macros of each row
-    foreach row $rows row_name $row_names {
-        set boxes [lsort -real -index 0 [dict get $row boxes]]
-        set lefts [list $core_x1]
-        set rights {}
-        foreach box $boxes {
-            lappend rights [lindex $box 0]
-            lappend lefts [lindex $box 2]
-        }
-        lappend rights $core_x2
-        foreach name {west west_center center_east east} left $lefts right $rights {
-            if {$name eq "" || $right - $left <= 0} continue
-            lappend regions ${name}_$row_name [list $left [expr {max([dict get $row bottom], $core_y1)}] \
-                $right [expr {min([dict get $row top], $core_y2)}]]
+    # Free room beside and above a macro smaller than its column and row
+    foreach column $columns cluster {voice center mix} side {west center east} {
+        foreach box [lsort -real -index 1 [dict get $column boxes]] row $rows row_name {south middle north} {
+            if {[lindex $box 0] - [dict get $column left] > 1.0} {
+                lappend parts $cluster ${side}_beside_$row_name [list [dict get $column left] [lindex $box 1] [lindex $box 0] [lindex $box 3]]
+            }
+            if {[dict get $row top] - [lindex $box 3] > 1.0} {
+                lappend parts $cluster ${side}_above_$row_name [list [dict get $column left] [lindex $box 3] [dict get $column right] [dict get $row top]]
+            }
         }
     }
-    return $regions
+    return $parts
 }
 
 proc box_area {box} {
@@ -117,10 +137,10 @@ proc counted_cell {inst} {
     return [expr {![string match *decap* [$master getName]] && ![string match *fill* [$master getName]]}]
 }
 
-# Cell area of each region, by the cell's centre; cells outside every region count as other
-proc region_cell_area {regions} {
+# Cell area of each part, by the cell's centre; cells outside every part count as other
+proc part_cell_area {parts} {
     set areas [dict create other 0.0]
-    foreach {name box} $regions {
+    foreach {cluster name box} $parts {
         dict set areas $name 0.0
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -132,8 +152,8 @@ proc region_cell_area {regions} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set home other
-        foreach {name region} $regions {
-            lassign $region x1 y1 x2 y2
+        foreach {cluster name part} $parts {
+            lassign $part x1 y1 x2 y2
             if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
                 set home $name
                 break
@@ -144,35 +164,42 @@ proc region_cell_area {regions} {
     return $areas
 }
 
-# Write the utilization of each region and of the block; return the highest region figure
+# Write the utilization of each cluster, its parts and the block; return the highest cluster figure
 proc report_regions {file} {
-    set regions [floorplan_regions]
-    set areas [region_cell_area $regions]
+    set parts [floorplan_parts]
+    set areas [part_cell_area $parts]
     set out [open $file w]
-    puts $out [format "%-22s %12s %12s %8s" region area_um2 cells_um2 util_pct]
-    set worst 0.0
+    puts $out [format "%-24s %-8s %12s %12s %8s" part cluster area_um2 cells_um2 util_pct]
+    set clusters [dict create]
     set counted 0.0
-    foreach {name box} $regions {
+    foreach {cluster name box} $parts {
         set area [box_area $box]
         set cells [dict get $areas $name]
         set counted [expr {$counted + $area}]
-        set pct [expr {$area > 0 ? 100.0 * $cells / $area : 0.0}]
-        set worst [expr {max($worst, $pct)}]
-        puts $out [format "%-22s %12.0f %12.0f %8.1f" $name $area $cells $pct]
+        dict set clusters $cluster [lmap a [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {0.0 0.0}}] b [list $area $cells] {expr {$a + $b}}]
+        puts $out [format "%-24s %-8s %12.0f %12.0f %8.1f" $name $cluster $area $cells [expr {$area > 0 ? 100.0 * $cells / $area : 0.0}]]
+    }
+    set worst 0.0
+    dict for {cluster sums} $clusters {
+        lassign $sums area cells
+        set pct [expr {100.0 * $cells / $area}]
+        if {$cluster ne "center"} {
+            set worst [expr {max($worst, $pct)}]
+        }
+        puts $out [format "%-24s %-8s %12.0f %12.0f %8.1f" "cluster $cluster" $cluster $area $cells $pct]
     }
     set free [free_area]
-    set other_area [expr {$free - $counted}]
-    puts $out [format "%-22s %12.0f %12.0f %8s" other $other_area [dict get $areas other] -]
+    puts $out [format "%-24s %-8s %12.0f %12.0f %8s" other - [expr {$free - $counted}] [dict get $areas other] -]
     set total 0.0
     dict for {name cells} $areas {
         set total [expr {$total + $cells}]
     }
     set block_pct [expr {100.0 * $total / $free}]
-    puts $out [format "%-22s %12.0f %12.0f %8.1f" block $free $total $block_pct]
-    puts $out [format "Utilization %.1f%% against the %.0f%% target; highest region %.1f%% against the %.0f%% limit" \
+    puts $out [format "%-24s %-8s %12.0f %12.0f %8.1f" block - $free $total $block_pct]
+    puts $out [format "Utilization %.1f%% against the %.0f%% target; highest cluster %.1f%% against the %.0f%% limit" \
         $block_pct $::utilization_target_pct $worst $::region_limit_pct]
     close $out
-    puts [format "Utilization %.1f%% (target %.0f%%), highest region %.1f%% (limit %.0f%%), in %s" \
+    puts [format "Utilization %.1f%% (target %.0f%%), highest cluster %.1f%% (limit %.0f%%), in %s" \
         $block_pct $::utilization_target_pct $worst $::region_limit_pct $file]
     return $worst
 }
@@ -183,43 +210,4 @@ proc env_or {name default} {
         return $::env($name)
     }
     return $default
-}
-
-# Partial placement blockages, at most max_density percent full, over the row channels between the
-# halos of the center macro column; returns the blockages made (none at 100%)
-proc center_channel_blockages {max_density} {
-    if {$max_density >= 100} {
-        return {}
-    }
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set third [expr {([$core xMax] - [$core xMin]) / 3.0 / $dbu}]
-    set core_left [expr {[$core xMin] / double($dbu)}]
-    set left ""
-    set right ""
-    foreach inst [block_macros] {
-        lassign [halo_box $inst] x1 y1 x2 y2
-        set center [expr {($x1 + $x2) / 2.0}]
-        if {$center < $core_left + $third || $center > $core_left + 2 * $third} continue
-        set left [expr {$left eq "" ? $x1 : min($left, $x1)}]
-        set right [expr {$right eq "" ? $x2 : max($right, $x2)}]
-    }
-    if {$left eq ""} {
-        error "no macro in the center column"
-    }
-    set regions [floorplan_regions]
-    set made {}
-    foreach name {south_band channel_south channel_north} {
-        if {![dict exists $regions $name]} {
-            error "the floorplan has no region $name"
-        }
-        lassign [dict get $regions $name] x1 y1 x2 y2
-        set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y1 * $dbu)}] \
-            [expr {round($right * $dbu)}] [expr {round($y2 * $dbu)}]]
-        $blockage setMaxDensity $max_density
-        lappend made $blockage
-        puts [format "Placement blockage at %s%% over %s from %.1f to %.1f um" $max_density $name $left $right]
-    }
-    return $made
 }

@@ -49,6 +49,24 @@ if {$step eq "global"} {
     puts "After global routing"
     report_corners build/route/reports/global.rpt
 
+    # Repair again with the global routes' parasitics, routing each change incrementally, so that
+    # buffers and sizes follow the routed paths and not the placement's straight lines
+    if {[env_or ROUTE_REPAIR 1]} {
+        set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* */*dlx* */*dlr* */*edfx* */*sedf* */*fill* */*tap* */*decap*}]
+        set start [clock seconds]
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -max_iterations 1000 -verbose
+        repair_timing -hold -hold_margin 0.05 -verbose
+        detailed_placement -max_displacement {1500 400}
+        global_route -end_incremental -allow_congestion -congestion_report_file build/route/reports/congestion_repair.rpt
+        puts [format "Repair on the global routes took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+        estimate_parasitics -global_routing
+        puts "After repair on the global routes"
+        report_corners build/route/reports/global_repaired.rpt
+        write_guides build/route/route.guide
+    }
+
     # Leave antenna repair to the rounds after detailed routing
     # At global routing, the diodes made the router route 23,263 nets again through the overflow,
     # which had not ended after 20 minutes (run record a11).
