@@ -315,7 +315,6 @@ module ame_pipeline
   (* keep *) logic [DEPTH-1:0] tag_valid;
   (* keep *) logic [DEPTH-1:0] tag_slot;
   (* keep *) logic [DEPTH-1:0] tag_last;
-  logic [DEPTH-1:0][6:0]       tag_index;
 
   (* keep *) logic [1:0][DEPTH-1:0] unit_tag_valid;
   (* keep *) logic [1:0][DEPTH-1:0] unit_tag_slot;
@@ -332,9 +331,8 @@ module ame_pipeline
 
   always_ff @(posedge clk) begin
     if (window_phase[W - 1]) begin
-      tag_slot  <= {tag_slot[DEPTH-2:0], pending_slot};
-      tag_last  <= {tag_last[DEPTH-2:0], pending_last};
-      tag_index <= {tag_index[DEPTH-2:0], pending_index};
+      tag_slot <= {tag_slot[DEPTH-2:0], pending_slot};
+      tag_last <= {tag_last[DEPTH-2:0], pending_last};
     end
   end
 
@@ -469,28 +467,9 @@ module ame_pipeline
 
   assign bank_dout1_q = {mix_bank3_dout1_q, mix_bank2_dout1_q, mix_bank1_dout1_q, mix_bank0_dout1_q};
 
+  // Only the output sample and the tag inputs reach the sends from the voice side
   for (genvar b = 0; b < 4; b++) begin : g_send
     logic [1:0][3:0][15:0] send_gain;
-
-    // Own tags of the send unit
-    (* keep *) logic [DEPTH-1:0] send_tag_valid;
-    (* keep *) logic [DEPTH-1:0] send_tag_slot;
-    (* keep *) logic [DEPTH-1:0] send_tag_write;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        send_tag_valid <= '0;
-      end else if (window_phase[W - 1]) begin
-        send_tag_valid <= {send_tag_valid[DEPTH-2:0], sample_enter};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (window_phase[W - 1]) begin
-        send_tag_slot  <= {send_tag_slot[DEPTH-2:0], pending_slot};
-        send_tag_write <= {send_tag_write[DEPTH-2:0], pending_write};
-      end
-    end
 
     // Channel 4j + b has its gain in word 2j + b / 2, half b % 2
     for (genvar s = 0; s < 2; s++) begin : g_gain_slot
@@ -504,10 +483,10 @@ module ame_pipeline
     ) u_send (
       .clk            (clk),
       .rst_n          (rst_n),
-      .tag_valid      (send_tag_valid),
-      .tag_slot       (send_tag_slot),
-      .tag_write      (send_tag_write),
-      .tag_index      (tag_index),
+      .sample_enter   (sample_enter),
+      .pending_slot   (pending_slot),
+      .pending_write  (pending_write),
+      .pending_index  (pending_index),
       .slot_send_gain (send_gain),
       .z_next         (z_next),
       .drain_read     (drain_read),

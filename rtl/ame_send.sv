@@ -8,10 +8,10 @@ module ame_send
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [DEPTH-1:0]        tag_valid,
-  input  logic [DEPTH-1:0]        tag_slot,
-  input  logic [DEPTH-1:0]        tag_write,
-  input  logic [DEPTH-1:0][6:0]   tag_index,
+  input  logic                    sample_enter,
+  input  logic                    pending_slot,
+  input  logic                    pending_write,
+  input  logic [6:0]              pending_index,
 
   input  logic [1:0][3:0][15:0]   slot_send_gain,
   input  logic [23:0]             z_next,
@@ -36,6 +36,30 @@ module ame_send
       window_phase <= W'(1);
     end else begin
       window_phase <= {window_phase[W-2:0], window_phase[W-1]};
+    end
+  end
+
+  // Own sample tags, one stage per window
+  // Every send unit has its own copy, kept apart in synthesis, so that only
+  // the tag inputs cross from the voice side.
+  (* keep *) logic [DEPTH-1:0]      tag_valid;
+  (* keep *) logic [DEPTH-1:0]      tag_slot;
+  (* keep *) logic [DEPTH-1:0]      tag_write;
+  (* keep *) logic [DEPTH-1:0][6:0] tag_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else if (window_phase[W - 1]) begin
+      tag_valid <= {tag_valid[DEPTH-2:0], sample_enter};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_phase[W - 1]) begin
+      tag_slot  <= {tag_slot[DEPTH-2:0], pending_slot};
+      tag_write <= {tag_write[DEPTH-2:0], pending_write};
+      tag_index <= {tag_index[DEPTH-2:0], pending_index};
     end
   end
 
