@@ -16,6 +16,7 @@
     "rtl/ame_pipeline.sv",
     "rtl/ame_fetch.sv",
     "rtl/ame_mix_output.sv",
+    "rtl/ame_gain_loader.sv",
     "rtl/ame_memory_arbiter.sv",
     "rtl/ame_sequencer.sv",
     "rtl/ame_core.sv",

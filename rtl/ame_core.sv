@@ -131,7 +131,7 @@ module ame_core #(
   logic         coeff_read_next;
   logic [8:0]   coeff_address_next;
   logic [2:0]   context_hold;
-  logic [2:0]   context_access;
+  logic [2:1]   context_access;
   logic         context_engine_write;
   logic [8:0]   context_engine_address;
   logic [31:0]  context1_engine_data;
@@ -140,6 +140,20 @@ module ame_core #(
   logic         context_register_write;
   logic [5:0]   context_register_voice;
   logic [4:0]   context_register_word;
+  logic         gain_access_busy;
+
+  // Voice side to the gain loader
+  logic         gain_load;
+  logic [5:0]   gain_load_voice;
+  logic         gain_load_slot;
+  logic         gain_link_request_valid;
+  logic [1:0]   gain_link_request_data;
+  logic         gain_link_response_valid;
+  logic [1:0]   gain_link_response_data;
+
+  // Gain loader to the sends
+  logic [1:0][7:0][31:0] slot_send_words;
+  logic [1:0]            slot_loading;
 
   // Sequencer and pipeline
   logic         context_write;
@@ -202,13 +216,16 @@ module ame_core #(
     .context_register_write (context_register_write),
     .context_register_voice (context_register_voice),
     .context_register_word  (context_register_word),
-    .context0_dout0_q       (context0_dout0_q),
+    .gain_access_busy       (gain_access_busy),
     .context1_dout0_q       (context1_dout0_q),
     .context2_dout0_q       (context2_dout0_q),
     .coeff_read             (coeff_read),
     .coeff_address          (coeff_address),
     .coeff_waiting          (coeff_waiting),
     .coeff_dout0_q          (coeff_dout0_q),
+    .gain_load              (gain_load),
+    .gain_load_voice        (gain_load_voice),
+    .gain_load_slot         (gain_load_slot),
     .context_write          (context_write),
     .context_slot           (context_slot),
     .context_word           (context_word),
@@ -265,6 +282,11 @@ module ame_core #(
     .context_register_write (context_register_write),
     .context_register_voice (context_register_voice),
     .context_register_word  (context_register_word),
+    .gain_access_busy       (gain_access_busy),
+    .gain_link_request_valid  (gain_link_request_valid),
+    .gain_link_request_data   (gain_link_request_data),
+    .gain_link_response_valid (gain_link_response_valid),
+    .gain_link_response_data  (gain_link_response_data),
     .command_list_csb0      (command_list_csb0),
     .command_list_web0      (command_list_web0),
     .command_list_addr0     (command_list_addr0),
@@ -275,11 +297,6 @@ module ame_core #(
     .coeff_addr0            (coeff_addr0),
     .coeff_din0             (coeff_din0),
     .coeff_dout0_q          (coeff_dout0_q),
-    .context0_csb0          (context0_csb0),
-    .context0_web0          (context0_web0),
-    .context0_addr0         (context0_addr0),
-    .context0_din0          (context0_din0),
-    .context0_dout0_q       (context0_dout0_q),
     .context1_csb0          (context1_csb0),
     .context1_web0          (context1_web0),
     .context1_addr0         (context1_addr0),
@@ -316,6 +333,26 @@ module ame_core #(
     .samples_taken        (samples_taken),
     .event_tag_error      (event_tag_error),
     .event_stray_response (event_stray_response)
+  );
+
+  ame_gain_loader u_gain_loader (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .gain_load           (gain_load),
+    .gain_load_voice     (gain_load_voice),
+    .gain_load_slot      (gain_load_slot),
+    .link_request_valid  (gain_link_request_valid),
+    .link_request_data   (gain_link_request_data),
+    .link_response_valid (gain_link_response_valid),
+    .link_response_data  (gain_link_response_data),
+    .slot_send_words     (slot_send_words),
+    .slot_loading        (slot_loading),
+    .context0_csb0       (context0_csb0),
+    .context0_web0       (context0_web0),
+    .context0_addr0      (context0_addr0),
+    .context0_din0       (context0_din0),
+    .context0_dout0_q    (context0_dout0_q)
   );
 
   ame_mix_output u_mix_output (
@@ -356,6 +393,8 @@ module ame_core #(
     .samples            (samples),
     .samples_taken      (samples_taken),
     .ramp_step          (ramp_step),
+    .slot_send_words    (slot_send_words),
+    .slot_loading       (slot_loading),
     .drain_read         (drain_read),
     .drain_address      (drain_address),
     .voice_done         (voice_done),

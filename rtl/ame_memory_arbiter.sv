@@ -28,7 +28,7 @@ module ame_memory_arbiter (
 
   // Engine use of the contexts
   input  logic [2:0]  context_hold,
-  input  logic [2:0]  context_access,
+  input  logic [2:1]  context_access,
   input  logic        context_engine_write,
   input  logic [8:0]  context_engine_address,
   input  logic [31:0] context1_engine_data,
@@ -37,6 +37,13 @@ module ame_memory_arbiter (
   output logic        context_register_write,
   output logic [5:0]  context_register_voice,
   output logic [4:0]  context_register_word,
+  output logic        gain_access_busy,
+
+  // Register link to the gain loader, which owns context macro 0
+  output logic        gain_link_request_valid,
+  output logic [1:0]  gain_link_request_data,
+  input  logic        gain_link_response_valid,
+  input  logic [1:0]  gain_link_response_data,
 
   // Macro pins
   output logic        command_list_csb0,
@@ -50,12 +57,6 @@ module ame_memory_arbiter (
   output logic [8:0]  coeff_addr0,
   output logic [31:0] coeff_din0,
   input  logic [31:0] coeff_dout0_q,
-
-  output logic        context0_csb0,
-  output logic        context0_web0,
-  output logic [8:0]  context0_addr0,
-  output logic [31:0] context0_din0,
-  input  logic [31:0] context0_dout0_q,
 
   output logic        context1_csb0,
   output logic        context1_web0,
@@ -95,6 +96,9 @@ module ame_memory_arbiter (
   logic       coeff_grant;
   logic       context_grant;
   logic       access_grant;
+  logic       link_grant;
+  logic       link_busy;
+  logic       link_done;
   logic [2:0] context_register_select;
   logic [8:0] context_register_address;
 
@@ -149,6 +153,9 @@ module ame_memory_arbiter (
   assign context_register_word  = mem_index[4:0];
 
   // Track the register access in flight
+  // A link access can outlast a fabric reset that drops its request, and the
+  // next request may already be up when it ends. A request that fell since the
+  // grant therefore rearms the arbiter as a low request does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_armed     <= 1'b1;
@@ -156,12 +163,12 @@ module ame_memory_arbiter (
       access_cancelled <= 1'b0;
       mem_done         <= 1'b0;
     end else begin
-      access_flight <= {access_flight[0], access_grant};
-      mem_done      <= access_flight[1] && mem_request && !access_cancelled;
+      access_flight <= {access_flight[0], access_grant && !link_grant};
+      mem_done      <= (access_flight[1] || link_done) && mem_request && !access_cancelled;
 
       if (access_grant) begin
         access_armed <= 1'b0;
-      end else if (!mem_request && access_flight == 2'b00 && !mem_done) begin
+      end else if ((!mem_request || access_cancelled) && access_flight == 2'b00 && !link_busy && !mem_done) begin
         access_armed <= 1'b1;
       end
 
@@ -185,13 +192,15 @@ module ame_memory_arbiter (
   end
 
   // Select the read data
+  logic [31:0] link_read_data;
+
   always_comb begin
     if (access_source == SOURCE_COMMAND) begin
       mem_read_data = command_list_dout0_q;
     end else if (access_source == SOURCE_COEFF) begin
       mem_read_data = coeff_dout0_q;
     end else if (access_source == SOURCE_CONTEXT0) begin
-      mem_read_data = context0_dout0_q;
+      mem_read_data = link_read_data;
     end else if (access_source == SOURCE_CONTEXT1) begin
       mem_read_data = context1_dout0_q;
     end else begin
@@ -251,15 +260,11 @@ module ame_memory_arbiter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      context0_csb0 <= 1'b1;
-      context0_web0 <= 1'b1;
       context1_csb0 <= 1'b1;
       context1_web0 <= 1'b1;
       context2_csb0 <= 1'b1;
       context2_web0 <= 1'b1;
     end else begin
-      context0_csb0 <= !(context_access[0] || context_register_grant[0]);
-      context0_web0 <= !(context_register_grant[0] && mem_write);
       context1_csb0 <= !(context_access[1] || context_register_grant[1]);
       context1_web0 <= !((context_access[1] && context_engine_write) || (context_register_grant[1] && mem_write));
       context2_csb0 <= !(context_access[2] || context_register_grant[2]);
@@ -268,13 +273,6 @@ module ame_memory_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    if (context_access[0]) begin
-      context0_addr0 <= context_engine_address;
-    end else if (context_register_grant[0]) begin
-      context0_addr0 <= context_register_address;
-      context0_din0  <= mem_write_data;
-    end
-
     if (context_access[1]) begin
       context1_addr0 <= context_engine_address;
       context1_din0  <= context1_engine_data;
@@ -292,10 +290,83 @@ module ame_memory_arbiter (
     end
   end
 
+  // Send a context macro 0 access to the gain loader
+  // Two bits per beat, most significant first: the write flag and address
+  // bit 8, then the rest of the address, then the data of a write.
+  logic [4:0]  link_beats;
+  logic [39:0] link_shift;
+
+  assign link_grant = context_register_grant[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_link_request_valid <= 1'b0;
+      link_beats              <= 5'd0;
+    end else begin
+      gain_link_request_valid <= link_grant || link_beats != 5'd0;
+      if (link_grant) begin
+        link_beats <= mem_write ? 5'd20 : 5'd4;
+      end else if (link_beats != 5'd0) begin
+        link_beats <= link_beats - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_grant) begin
+      gain_link_request_data <= {mem_write, context_register_address[8]};
+      link_shift             <= {context_register_address[7:0], mem_write_data};
+    end else begin
+      gain_link_request_data <= link_shift[39:38];
+      link_shift             <= {link_shift[37:0], 2'b00};
+    end
+  end
+
+  // Collect the answer: one beat for a write, 16 for a read
+  logic       link_write;
+  logic       response_valid;
+  logic [1:0] response_beat;
+  logic [3:0] response_count;
+
+  assign link_done = response_valid && (link_write || response_count == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_count <= 4'd0;
+      link_busy      <= 1'b0;
+    end else begin
+      response_valid <= gain_link_response_valid;
+      if (link_done) begin
+        response_count <= 4'd0;
+      end else if (response_valid) begin
+        response_count <= response_count + 4'd1;
+      end
+      if (link_grant) begin
+        link_busy <= 1'b1;
+      end else if (link_done) begin
+        link_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_beat <= gain_link_response_data;
+    if (link_grant) begin
+      link_write <= mem_write;
+    end
+    if (response_valid) begin
+      link_read_data <= {link_read_data[29:0], response_beat};
+    end
+  end
+
+  assign gain_access_busy = link_busy;
+
   // Engine and register access never meet on one port
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) (context_access & ~context_hold) == 3'b000);
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_grant && access_flight != 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n) (context_access & ~context_hold[2:1]) == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) !(access_grant && (access_flight != 2'b00 || link_busy)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(response_valid && !link_busy));
   assert property (@(posedge clk) disable iff (!rst_n) !(coeff_grant && mem_write && coeff_read_next && coeff_address_next == mem_index[8:0]));
   // verilator lint_on SYNCASYNCNET
 

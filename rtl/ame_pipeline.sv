@@ -26,6 +26,9 @@ module ame_pipeline
   output logic [2:0]    samples_taken,
   input  logic [15:0]   ramp_step,
 
+  input  logic [1:0][7:0][31:0] slot_send_words,
+  input  logic [1:0]    slot_loading,
+
   input  logic          drain_read,
   input  logic [8:0]    drain_address,
 
@@ -78,7 +81,6 @@ module ame_pipeline
   localparam int DONE_TIME = event_time(MULTIPLIERS, EVENT_SEND) + 6;
 
   // Context slots, each behind its own clock gate
-  logic [1:0][7:0][31:0]  slot_send_words;
   logic [1:0][15:0]       slot_step;
   logic [1:0][15:0]       slot_lowpass_coefficient;
   logic [1:0][15:0]       slot_volume;
@@ -105,7 +107,6 @@ module ame_pipeline
       .gated_clk   (slot_clock)
     );
 
-    logic [7:0][31:0]  send_words;
     logic [15:0]       step;
     logic [15:0]       lowpass_coefficient;
     logic [15:0]       volume;
@@ -120,9 +121,6 @@ module ame_pipeline
     always_ff @(posedge slot_clock) begin
       if (slot_context_write) begin
         case (context_word)
-          5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: begin
-            send_words[context_word[2:0]] <= context_data;
-          end
           5'd8: begin
             step <= context_data[15:0];
           end
@@ -156,7 +154,6 @@ module ame_pipeline
       end
     end
 
-    assign slot_send_words[s]          = send_words;
     assign slot_step[s]                = step;
     assign slot_lowpass_coefficient[s] = lowpass_coefficient;
     assign slot_volume[s]              = volume;
@@ -488,6 +485,7 @@ module ame_pipeline
       .pending_write  (pending_write),
       .pending_index  (pending_index),
       .slot_send_gain (send_gain),
+      .slot_loading   (slot_loading),
       .z_next         (z_next),
       .drain_read     (drain_read),
       .drain_address  (drain_address),

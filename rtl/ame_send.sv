@@ -14,6 +14,7 @@ module ame_send
   input  logic [6:0]              pending_index,
 
   input  logic [1:0][3:0][15:0]   slot_send_gain,
+  input  logic [1:0]              slot_loading,
   input  logic [23:0]             z_next,
 
   input  logic                    drain_read,
@@ -209,5 +210,14 @@ module ame_send
     addr0 <= write_address;
     din0  <= write_data;
   end
+
+  // Check that the loader never writes a gain slot that a sample still reads
+  // Samples up to the send stage select their gains from the slot registers.
+  // verilator lint_off SYNCASYNCNET
+  for (genvar stage = 0; stage <= SEND_STAGE; stage++) begin : g_gain_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[stage] && slot_loading[tag_slot[stage]]))
+      else $error("gain slot %0d written while a sample at stage %0d reads it", tag_slot[stage], stage);
+  end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

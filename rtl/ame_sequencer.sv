@@ -22,7 +22,7 @@ module ame_sequencer (
 
   // Context loads and stores
   output logic [2:0]   context_hold,
-  output logic [2:0]   context_access,
+  output logic [2:1]   context_access,
   output logic         context_engine_write,
   output logic [8:0]   context_engine_address,
   output logic [31:0]  context1_engine_data,
@@ -31,7 +31,7 @@ module ame_sequencer (
   input  logic         context_register_write,
   input  logic [5:0]   context_register_voice,
   input  logic [4:0]   context_register_word,
-  input  logic [31:0]  context0_dout0_q,
+  input  logic         gain_access_busy,
   input  logic [31:0]  context1_dout0_q,
   input  logic [31:0]  context2_dout0_q,
 
@@ -40,6 +40,11 @@ module ame_sequencer (
   output logic [8:0]   coeff_address,
   input  logic         coeff_waiting,
   input  logic [31:0]  coeff_dout0_q,
+
+  // Send gain load
+  output logic         gain_load,
+  output logic [5:0]   gain_load_voice,
+  output logic         gain_load_slot,
 
   // Voice pipeline
   output logic         context_write,
@@ -112,8 +117,7 @@ module ame_sequencer (
 
   logic        load_go;
   logic        load_active;
-  logic [4:0]  load_count;
-  logic [1:0]  load_macro;
+  logic [3:0]  load_count;
   logic [2:0]  context_flight;
   logic [4:0]  context_flight_word [3];
   logic        load_complete;
@@ -180,11 +184,15 @@ module ame_sequencer (
   assign entry_decode    = walk_state == WALK_ENTRY && entry_flight[2];
   assign entry_command   = command_list_dout0_q[31:30];
 
+  // A load also waits until a register access on the gain link is answered. A
+  // gain write granted before the load is then in memory before the loader
+  // reads it, and done before the voice's first fetch request.
   assign load_go = walk_state == WALK_SLOT
                 && !slot_busy[next_slot]
                 && !(slot_busy[!next_slot] && slot_voice[!next_slot] == load_voice)
                 && !store_pending
-                && !context_waiting;
+                && !context_waiting
+                && !gain_access_busy;
 
   assign load_complete = !load_active
                       && context_flight == 3'b000
@@ -335,24 +343,22 @@ module ame_sequencer (
     end
   end
 
-  // Read the context, one macro after the other
+  // Read words 8 to 23 from context macros 1 and 2, one after the other
   // Macro 1 goes first so that the step, preset and position words (8 and 10)
   // arrive early and the preset load and the fetch range can start.
-  assign load_macro = {load_count[4], !load_count[4] && !load_count[3]};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active    <= 1'b0;
-      load_count     <= 5'd0;
+      load_count     <= 4'd0;
       context_flight <= 3'b000;
     end else begin
       context_flight <= {context_flight[1:0], load_active};
       if (load_go) begin
         load_active <= 1'b1;
-        load_count  <= 5'd0;
+        load_count  <= 4'd0;
       end else if (load_active) begin
-        load_count <= load_count + 5'd1;
-        if (load_count == 5'd23) begin
+        load_count <= load_count + 4'd1;
+        if (load_count == 4'd15) begin
           load_active <= 1'b0;
         end
       end
@@ -360,7 +366,7 @@ module ame_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    context_flight_word[0] <= {load_macro, load_count[2:0]};
+    context_flight_word[0] <= 5'd8 + 5'(load_count);
     context_flight_word[1] <= context_flight_word[0];
     context_flight_word[2] <= context_flight_word[1];
   end
@@ -370,27 +376,37 @@ module ame_sequencer (
   assign context_word  = context_flight_word[2];
   assign context_slot  = next_slot;
 
-  always_comb begin
-    if (context_word[4:3] == 2'd0) begin
-      context_data = context0_dout0_q;
-    end else if (context_word[4:3] == 2'd1) begin
-      context_data = context1_dout0_q;
+  assign context_data = context_word[4] ? context2_dout0_q : context1_dout0_q;
+
+  // Tell the gain loader which voice and slot to load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_load <= 1'b0;
     end else begin
-      context_data = context2_dout0_q;
+      gain_load <= load_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      gain_load_voice <= load_voice;
+      gain_load_slot  <= next_slot;
     end
   end
 
   // Drive the context ports
-  // A load holds all three ports for its 24 cycles, so that no register write
-  // can land between its first and last word.
+  // A load holds the ports of macros 1 and 2 for its 16 cycles, so that no
+  // register write can land between its first and last word. It also holds
+  // register access to macro 0, which keeps the gain link quiet while the gain
+  // loader reads words 0 to 7.
   always_comb begin
     context_hold           = 3'b000;
-    context_access         = 3'b000;
+    context_access         = 2'b00;
     context_engine_write   = 1'b0;
     context_engine_address = {store_voice, store_count};
     if (load_active) begin
       context_hold           = 3'b111;
-      context_access         = 3'b001 << load_macro;
+      context_access         = load_count[3] ? 2'b10 : 2'b01;
       context_engine_address = {load_voice, load_count[2:0]};
     end else if (store_active) begin
       context_hold         = 3'b110;
