@@ -184,10 +184,9 @@ module ame_gain_loader (
       .gated_clk   (slot_clock)
     );
 
+    // The gate opens only for a slot write, so no enable is needed behind it
     always_ff @(posedge slot_clock) begin
-      if (slot_write) begin
-        words[gain_flight_word[2]] <= context0_dout0_q;
-      end
+      words[gain_flight_word[2]] <= context0_dout0_q;
     end
 
     assign slot_send_words[s] = words;
