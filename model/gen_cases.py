@@ -813,6 +813,16 @@ def case_context_writes():
         Action(ACTION_WITHHOLD, run=9, offset=3, data=2500),
         Action(ACTION_WRITE_READ, run=9, offset=5, address=address(3, 22), data=0x00200000),
         Action(ACTION_WRITE, run=10, offset=20, address=address(5, 2), data=pack(100, -100)),
+        # send gains over the gain link: current voice mid-run, taken by its next run
+        Action(ACTION_WRITE_READ, run=3, offset=40, address=address(3, 4), data=pack(q15(0.25), q15(-0.2))),
+        Action(ACTION_WRITE_READ, run=5, offset=30, address=address(0, 6), data=pack(q15(-0.15), q15(0.3))),
+        # send gains of idle voices, before their run and after it
+        Action(ACTION_READ, run=1, offset=10, address=address(5, 3), data=case.engine.read(address(5, 3))),
+        Action(ACTION_READ, run=10, offset=8, address=address(4, 5), data=case.engine.read(address(4, 5))),
+        Action(ACTION_WRITE, run=5, offset=2, address=address(5, 1), data=pack(q15(0.2), q15(0.1))),
+        # send gains of the prefetched voice, one written to zero at run 1
+        Action(ACTION_READ, run=6, offset=1, address=address(1, 0), data=0),
+        Action(ACTION_READ, run=4, offset=40, address=address(0, 3), data=case.engine.read(address(0, 3))),
     ]
     runs_before = [r for r in case.engine.walk() if r[0] == "voice"]
     for action in actions:
