@@ -3,8 +3,7 @@ module ame_send
   import ame_schedule_pkg::*;
 #(
   parameter int MULTIPLIERS = 7,
-  localparam int W = window_cycles(MULTIPLIERS),
-  localparam int DEPTH = pipeline_depth(MULTIPLIERS)
+  localparam int W = window_cycles(MULTIPLIERS)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -40,30 +39,6 @@ module ame_send
     end
   end
 
-  // Own sample tags, one stage per window
-  // Every send unit has its own copy, kept apart in synthesis, so that only
-  // the tag inputs cross from the voice side.
-  (* keep *) logic [DEPTH-1:0]      tag_valid;
-  (* keep *) logic [DEPTH-1:0]      tag_slot;
-  (* keep *) logic [DEPTH-1:0]      tag_write;
-  (* keep *) logic [DEPTH-1:0][6:0] tag_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_valid <= '0;
-    end else if (window_phase[W - 1]) begin
-      tag_valid <= {tag_valid[DEPTH-2:0], sample_enter};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (window_phase[W - 1]) begin
-      tag_slot  <= {tag_slot[DEPTH-2:0], pending_slot};
-      tag_write <= {tag_write[DEPTH-2:0], pending_write};
-      tag_index <= {tag_index[DEPTH-2:0], pending_index};
-    end
-  end
-
   localparam int Z_TIME = event_time(MULTIPLIERS, EVENT_Z);
   localparam int SEND_TIME = event_time(MULTIPLIERS, EVENT_SEND);
   localparam int SEND_STAGE = SEND_TIME / W;
@@ -85,6 +60,32 @@ module ame_send
   function automatic int write_stage(int channel_row);
     return (SEND_TIME + channel_row + 2) / W;
   endfunction
+
+  // Own sample tags, one stage per window, up to the last write
+  // Every send unit has its own copy, kept apart in synthesis, so that only
+  // the tag inputs cross from the voice side.
+  localparam int TAG_DEPTH = write_stage(3) + 1;
+
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_valid;
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_slot;
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_write;
+  (* keep *) logic [TAG_DEPTH-1:0][6:0] tag_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else if (window_phase[W - 1]) begin
+      tag_valid <= {tag_valid[TAG_DEPTH-2:0], sample_enter};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_phase[W - 1]) begin
+      tag_slot  <= {tag_slot[TAG_DEPTH-2:0], pending_slot};
+      tag_write <= {tag_write[TAG_DEPTH-2:0], pending_write};
+      tag_index <= {tag_index[TAG_DEPTH-2:0], pending_index};
+    end
+  end
 
   // Send multiplier, idle in the cycles after the fourth at W = 5 and 6
   logic [15:0] send_gain;
