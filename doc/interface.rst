@@ -254,10 +254,36 @@ AHB-Lite slave
 The slave accepts 32-bit transfers (``ahb_hsize`` = 2) to word-aligned
 addresses. Every accepted transfer crosses into the core domain through the
 register bridge, so it completes after a number of wait states that depends on
-the clock ratio and on the engine's use of the memory port. The wait is
-bounded: an access to a memory waits for at most 24 core cycles of engine use
-on its port. ``ahb_hreadyout`` is high while no transfer is in its data phase,
-and during reset.
+the clock ratio and on the engine's use of the memory port. ``ahb_hreadyout``
+is high while no transfer is in its data phase, and during reset.
+
+The time that an access spends in the core domain is bounded, as the table
+gives in core cycles from the cycle in which the access reaches the engine to
+the cycle in which the engine reports it done. The bridge's synchronizers add
+a few cycles of each clock before and after that time. Context words 0 to 7
+(the send gains) are reached over a narrow link to the gain loader, which
+holds port 0 of ``u_context0`` beside the send units, so these accesses take
+longer than the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait for the engine
+     - After the grant
+     - Longest in the core
+   * - Context words 0 to 7
+     - up to 16 (a context load)
+     - 25 for a write, 27 for a read
+     - 43
+   * - Other context words, coefficients, command list
+     - up to 16 (a context load or store, or a preset load)
+     - 3
+     - 19
+   * - Registers and unmapped addresses
+     - none
+     - none
+     - 0
 
 An ERROR response takes two cycles (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high) and has no effect. A wrong size or
@@ -430,6 +456,14 @@ Context words of a loaded voice
    has started, so a write that completes after that request always takes
    effect at the next load.
 
+Send gains
+   The gain loader reads words 0 to 7 of a voice at the start of its context
+   load. A context load does not start while a gain access is on the link,
+   and no gain access is granted while a load runs, so the rules above hold
+   for the send gains as for every other context word. A gain access that
+   has been granted is carried out to its end, also when the bridge request
+   falls during it (section Resets).
+
 Context reads
    A register read returns the memory word. For a loaded voice that is the
    value of the last store or register write.
@@ -497,7 +531,9 @@ Fabric reset alone
    after a fabric reset alone sees the core's true state. A register access that the
    core has taken but not yet carried out when it sees the bridge request
    fall is cancelled, and an access already carried out stays done. The core
-   domain, the engine and the stream ports carry on. While the fabric domain
+   domain, the engine and the stream ports carry on. A send gain access that
+   is already on the gain link is carried out, and the next access is taken
+   once it is done. While the fabric domain
    is in reset, and in the first two fabric cycles after ``fabric_rst_n``
    rises (the synchronizer), the slave ignores the bus and holds
    ``ahb_hreadyout`` high. The master must start its first transfer no
