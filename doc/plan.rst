@@ -17,8 +17,9 @@ Processing order
 ----------------
 
 Voices are processed one after another. For each voice the sequencer loads
-the 24-word context, the pipeline produces the voice's 128 output samples,
-and the state words are stored back. While one voice runs, the next voice's
+the 24-word context (the gain loader beside the send units takes its eight
+send gain words), the pipeline produces the voice's 128 output samples, and
+the state words are stored back. While one voice runs, the next voice's
 context is loaded into a second set of working registers and its first
 source samples are requested, so the pipeline takes the next voice's first
 sample in the window after the last sample of the current one. The pipeline
@@ -187,6 +188,105 @@ in the cycle of s1', which fixes the a2 products as well.
 
 The tables themselves follow in section Multiplier schedule.
 
+Units
+-----
+
+Each unit is one module in one file. The cluster column gives where the unit
+is placed (section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Cluster
+     - Function
+   * - AHB-Lite slave
+     - ``ame_ahb_slave``
+     - fabric
+     - south band
+     - Transfers, wait states, ERROR response, request to the bridge
+   * - Register bridge
+     - ``ame_register_bridge``
+     - both
+     - south band
+     - Four-phase request and acknowledge through two-stage synchronizers
+   * - Registers and interrupt
+     - ``ame_registers``
+     - core
+     - south band
+     - Control, status, interrupt flags and enables, core-ready flag
+   * - Sequencer
+     - ``ame_sequencer``
+     - core
+     - voice
+     - Frame strobe, command-list walk, load of words 8 to 23, gain load
+       request, store, drain control
+   * - Memory arbiter
+     - ``ame_memory_arbiter``
+     - core
+     - voice
+     - Port 0 of ``u_command_list``, ``u_coeff``, ``u_context1`` and
+       ``u_context2`` for the engine and register access, and the gain link
+   * - Fetch unit
+     - ``ame_fetch``
+     - core
+     - south band
+     - Fetch requests, response buffer, voice tag check
+   * - Voice pipeline
+     - ``ame_pipeline``
+     - core
+     - voice
+     - Context slots, sample tags, and the units below
+   * - Resampler
+     - ``ame_resampler``
+     - core
+     - voice
+     - Phase accumulator, history, coefficient reads on port 1 of ``u_coeff``
+   * - Shared multiplier array
+     - ``ame_multiplier_array``, ``ame_multiplier``
+     - core
+     - voice
+     - The scheduled multipliers and their operand selection
+   * - Equalizer and compressor
+     - ``ame_equalizer``
+     - core
+     - voice
+     - Biquad and mean-square state, table gain, saturation
+   * - Filter and volume unit
+     - ``ame_filter_volume``
+     - core
+     - voice
+     - Low-pass, ramped gain, its own two multipliers
+   * - Gain loader
+     - ``ame_gain_loader``
+     - core
+     - mix
+     - Port 0 of ``u_context0``, both slots of send gain words, register
+       access to words 0 to 7 over the gain link
+   * - Send unit, four copies
+     - ``ame_send``
+     - core
+     - mix
+     - Own sample tags, send multiplier, read-add-write of one bank
+   * - Mix output
+     - ``ame_mix_output``
+     - core
+     - mix
+     - Drain of the four banks, output register and skid register
+   * - Wrappers
+     - ``ame_sram_1k``, ``ame_sram_2k``, ``ame_clock_gate``, ``ame_sync``,
+       ``ame_reset_sync``
+     -
+     -
+     - SRAMs, clock gates, synchronizers, reset synchronizers
+
+The send units sit inside ``ame_pipeline`` as ``g_send``, but take from the
+voice side only what section Floorplan lists as crossing. The schedule
+tables reach the RTL through the package ``ame_schedule_pkg`` (section
+Multiplier schedule).
+
 Memories
 --------
 
@@ -206,7 +306,11 @@ between, and every SRAM input is driven straight from a register.
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - accumulate write
      - accumulate read, drain read
-   * - ``u_context0`` to ``u_context2``
+   * - ``u_context0``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - gain load, register access through the gain loader
+     - tied off
+   * - ``u_context1``, ``u_context2``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - context load and store, register access
      - tied off
@@ -220,11 +324,27 @@ between, and every SRAM input is driven straight from a register.
      - tied off
 
 Voice word w is held in ``u_context(w div 8)`` at address 8v + (w mod 8).
-The pipeline takes one context word per cycle, so a load reads the three
-macros one after the other in 24 cycles (``u_context1`` first, so that the
-step and position arrive early) and holds all three ports for that time. A
-store writes the 14 state words (10 to 23) in eight cycles. The read ports of the context macros and of the command
-list are tied off: chip select high, clock and address low.
+The pipeline takes one context word per cycle, so the sequencer reads
+``u_context1`` and then ``u_context2`` in 16 cycles (``u_context1`` first, so
+that the step and position arrive early). In the same load it sends the voice
+number and the slot to the gain loader, which reads the voice's words 0 to 7
+from ``u_context0`` into that slot's send gains. A store writes the 14 state
+words (10 to 23) in eight cycles. The send gains are parameter words, so the
+engine never writes ``u_context0``.
+
+A load holds the engine ports of ``u_context1`` and ``u_context2`` for its 16
+cycles, and the arbiter grants no register access to ``u_context0`` in that
+time, so no register write lands between a load's first and last word. The
+gain loader has written the last gain word within those 16 cycles. A register
+access to words 0 to 7 travels from the arbiter to the gain loader over the
+gain link, two bits per beat with a valid in each direction (a write sends 21
+beats and gets one back, a read sends 5 and gets 16), and the loader carries
+it out in the cycle after its last beat. A load does not start while such an
+access is on the link, so loads and register accesses never meet in the gain
+loader.
+
+The read ports of the context macros and of the command list are tied off:
+chip select high, clock and address low.
 
 In cycle j of a window, mix bank b accumulates channel 4j + b (at W = 4), so
 an address comes back only in the next voice, 512 cycles later, and the
@@ -312,9 +432,24 @@ Floorplan
 
 The outline is a rectangle of 1.6 to 1 with the long edge on the south, and
 the core lies 10 um inside it. The nine macros take about two thirds of the
-core and stand in three rows of three, none rotated, so the met4 supply bars
-of every SRAM run north to south and the met5 grid crosses them. Mirroring
-about the vertical axis is allowed.
+core and stand in three rows of three. None is rotated, so the met4 supply
+bars of every SRAM run north to south and the met5 grid crosses them. Any of
+the four unrotated orientations (R0, MX, MY, R180) is allowed. Nothing is
+routed over a macro, because its obstructions cover met1 to met4. In the
+macro's own view, port 0 has its data pins on the south edge and its control
+pins low on the west edge, and port 1 has its data pins on the north edge and
+its control pins on the east edge. Each data edge spreads 32 to 64 pins over
+683 um, and each of them runs along its row channel to the logic that it
+serves.
+
+The first floorplan put the contexts across the north row, the voice pipeline
+in the full-width channel above the middle row and the banks across the south
+row. Its global route overflowed (runs a13, a15 and a18): 1,150 nets crossed
+the center column, whose only horizontal tracks lie in its row channels, and
+repair put wire buffers on straight lines across macros. The floorplan is
+therefore split by data flow into a west voice cluster and an east mix
+cluster, each around its own vertical channel, and only a narrow registered
+bus crosses the center column.
 
 .. list-table::
    :header-rows: 1
@@ -324,78 +459,179 @@ about the vertical axis is allowed.
      - Center column
      - East column
    * - North
-     - ``u_context0`` (mirrored)
-     - ``u_context1``
+     - ``u_context1`` (mirrored)
      - ``u_context2``
+     - ``u_context0``
    * - Middle
-     - ``u_command_list`` (mirrored)
      - ``u_coeff``
-     - ``u_mix_bank3``
+     - ``u_mix_bank3`` (mirrored)
+     - ``u_mix_bank2``
    * - South
+     - ``u_command_list`` (mirrored)
+     - ``u_mix_bank0`` (mirrored)
      - ``u_mix_bank1``
-     - ``u_mix_bank0``
-     - ``u_mix_bank2`` (mirrored)
 
-Port 0 of each macro has its data pins on the macro's south edge and port 1
-on its north edge, so the logic that a macro serves belongs in the
-horizontal channel that its working port faces. The voice pipeline sits in
-the channel between the middle and north rows, which all three context
-macros face with their port 0 and ``u_coeff`` faces with its read port. The
-send units sit between the south and middle rows and in the vertical
-channels beside the banks. The AHB-Lite slave, the fetch unit and the mix
-output sit in the south band under their pins.
+Voice cluster
+   The voice channel between the west and center columns, with the west
+   column's row channels and edge strip. It holds the sequencer, the memory
+   arbiter, the voice pipeline with the resampler, the equalizer and
+   compressor, the shared multipliers and the filter and volume unit, about
+   500,000 um2 after repair. ``u_context1`` (words 8 to 15), ``u_context2``
+   (words 16 to 23), ``u_coeff`` and ``u_command_list`` belong to it.
+   ``u_coeff`` keeps its read port's control pins on the east edge, toward
+   the voice channel, because that port reads every cycle.
 
-The trial outline was 2,500 by 1,562.5 um. Placement of the trial netlist
-filled 59.7% of its free area after repair, and the region budget showed
-that no zone plan kept every channel under 60% (run records a05 and a07), so
-each side was made 6% longer. The outline of revision A is now 2,650 by
-1,656.25 um. Its channels are 45 um along the west and east core edges,
-260 um between the west and center columns and 231 um between the center and
-east columns, and vertically a south band of 98 um, 95 um above the south
-row, 190 um above the middle row and a strip of about 3.6 um above the north
-row, through which the tied-off read-port pins are reached from the side
-channels.
+Mix cluster
+   The mix channel between the center and east columns, with the east
+   column's row channels and edge strip. It holds the four send units, the
+   gain loader with the send gain registers, and the mix output's drain,
+   about 175,000 um2 after repair. ``u_context0`` holds words 0 to 7, the
+   send gains, which are parameter words only, so the gain loader reads a
+   voice's gains locally when it is told the voice number. The two center
+   banks are mirrored so that port 0 faces the mix channel, and only port 1's
+   select and address pins face west.
 
-.. list-table:: Areas of the revision A outline
+North row
+   Only macros whose port 1 is tied off, because their north edges face the
+   die edge.
+
+South band
+   The pins in the hub's order, each group as close as the order allows to
+   the logic that it serves. The AHB-Lite slave, the bridge and the registers
+   run under ``u_command_list``, and the fetch unit under the voice channel's
+   south end. The mix output pins are packed at about 2 um pitch around the
+   mix channel, so that their nets do not share the band under
+   ``u_mix_bank1`` with that macro's data edge.
+
+Crossing between the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets between the voice side and the mix side, counted from the RTL, are
+listed below. The crossing uses the south band and the north strip as well as
+the center row channels, which already carry the data edges of
+``u_context2``, ``u_mix_bank3`` and ``u_mix_bank0``. The center row channels
+hold only one row of capture and write registers along each macro edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From
+     - To
+     - Nets
+   * - ``z_next``
+     - filter and volume unit
+     - send units
+     - 24
+   * - ``sample_enter``, ``pending_slot``, ``pending_write``
+     - resampler, pipeline
+     - send units
+     - 3
+   * - ``pending_index``
+     - pipeline
+     - send units
+     - 7
+   * - ``gain_load``, ``gain_load_voice``, ``gain_load_slot``
+     - sequencer
+     - gain loader
+     - 8
+   * - ``gain_link_request_valid``, ``gain_link_request_data``
+     - memory arbiter
+     - gain loader
+     - 3
+   * - ``gain_link_response_valid``, ``gain_link_response_data``
+     - gain loader
+     - memory arbiter
+     - 3
+   * - ``drain_start``, ``drain_zero``
+     - sequencer
+     - mix output
+     - 2
+   * - ``drain_done``
+     - mix output
+     - sequencer
+     - 1
+   * - ``csb1`` and ``addr1`` of ``u_mix_bank0`` and ``u_mix_bank3``
+     - send units 0 and 3
+     - west edge of the center banks
+     - 20
+   * - ``frame_strobe``
+     - east pin
+     - sequencer
+     - 1
+   * - ``irq``
+     - registers
+     - east pin
+     - 1
+   * - Total
+     -
+     -
+     - 73
+
+Every net of the gain load, the gain link, the drain control, the bank pins
+and the east pins leaves a register, and the gain loader and the arbiter take
+the gain load and link nets straight into registers. The send units register
+``z_next`` and the four tag inputs on arrival. On the voice side, however,
+``z_next`` leaves through the saturation of the filter and volume unit and
+the tags through the resampler's entry decision and the queue multiplexer,
+because a register there would move the send timing by a cycle. The clock
+trees, the resets and ``scan_en`` are not counted, and neither are the scan
+chains, which placement stitches.
+
+The crossing is 73 nets, 2 more than the 55 to 71 of the design review
+(finding R17), whose count left out the three drain control nets. A copy of
+the sample index counter on the mix side would take ``pending_index`` off the
+crossing (66 nets), at the price of a second counter that must stay in step
+with the pipeline's.
+
+Sizes
+~~~~~
+
+Channel widths come from the cell area after repair, with each outer column's
+row channels and edge strip counted in its cluster's region, and from the
+nets across every cut, the data edges included. No region should exceed about
+60% after repair, and no cut should need more than about half of its met3
+tracks. The first estimate for revision A is a voice channel of about 455 um,
+a mix channel of about 115 um and edge strips of about 11 um beside the
+halos, with horizontal channels of about 110 um (south band), 110 um above
+the south row, 130 um above the middle row and 20 um above the north row.
+These give about 56% in the voice region and 48% in the mix region.
+
+Utilization is the area of every standard cell except fill and decap over
+the free area, which is the core less the macros and a 10 um halo around each
+macro. Every halo lies inside the core. At RTL freeze the routed layout of run
+a15 (on the first floorplan, in an outline of 2,650 by 1,656.25 um) holds
+795,417 um2 of standard cells (``make outline``). The outline of revision A
+is frozen at the value that gives 42% for that area at 1.6 to 1, rounded up.
+
+.. list-table:: Areas of the frozen revision A outline, 2,722 by 1,701.25 um
    :header-rows: 1
 
    * - Quantity
      - um2
-   * - Core (2,630 x 1,636.25)
-     - 4,303,338
+   * - Core (2,702 x 1,681.25)
+     - 4,542,738
    * - Macros
      - 2,467,020
    * - Macros with their 10 um halos
      - 2,664,108
    * - Free area (core less macros and halos)
-     - 1,639,230
-   * - Standard cells at 42%
-     - 688,477
-   * - Standard cells at 48%
-     - 786,830
-
-Utilization is the area of every standard cell except fill and decap over
-the free area. Trial synthesis gave 412,000 um2 of cells at five
-multipliers, and the netlist with scan, taps and repair buffers reached
-about 690,000 um2 after placement on the trial outline. The outline is set
-from the measured cell area of the routed design at RTL freeze.
-
-At RTL freeze the routed layout of run a15 holds 795,417 um2 of standard
-cells (``make outline``), 48.2% of the free area above. The outline that
-gives 42% at 1.6 to 1, with the macros, halos and core margin unchanged, is
-2,722 by 1,701.25 um (4,630,803 um2, free area about 1,894,000 um2), and it
-binds the next layout of revision A. Revision B then removes a north strip
-of 87.6 um, one eighth of that free area, for an outline of 2,722 by
-1,613.65 um. Global routing on a similar outline (2,740 by 1,712.5 um, run
-a18) still overflowed by 12,174, so the channel widths within the frozen
-outline remain to be set.
+     - 1,878,629
+   * - Standard cells at RTL freeze
+     - 795,417 (42.3%)
 
 Revision B removes a strip from the north edge whose area is one eighth of
-revision A's free area, 204,900 um2 or 77 um on this outline. The
-macros are placed again with narrower channels, and the south, west and east
+revision A's free area: 234,829 um2, or 86.91 um of core height, for an
+outline of 2,722 by 1,614.34 um and 48.4% utilization. About 30 um of the
+strip comes from the south band, 10 um from the north strip and the rest from
+the row channels (about 118 um above the middle row and 74 um above the south
+row), so that the data edges and the crossing stay within half of their
+tracks. The voice region is then at about 60%, so both revisions'
+floorplans are judged at global route before either is frozen. Revision B's
+macros, placement, tree and routing are redone, and its south, west and east
 pins keep revision A's coordinates. The west and east pins therefore lie
-below two thirds of revision B's height (about 1,050 um from the south
-edge), which also keeps them in revision A's southern two thirds.
+below two thirds of revision B's height (1,076 um from the south edge), which
+also keeps them in revision A's southern two thirds.
 
 Pins
 ~~~~
@@ -426,8 +662,9 @@ with at most 0.3 ns. The skew budget is about 5% of the core period, and
 the insertion delay bounds how far the port registers' clock lags the
 ports. Clock
 gates use the kit's integrated gate with test enable (``sdlclkp``), whose
-test enable is ``scan_en``. The pipeline gates each context slot, and the
-fetch unit each place of its sample buffer.
+test enable is ``scan_en``. The pipeline gates each context slot, the gain
+loader each slot of send gains, and the fetch unit each place of its sample
+buffer.
 
 Scan
 ----
