@@ -10,7 +10,10 @@ plan, whose cases were taken into the specification before the RTL was
 written. Rows L1 to L3 come from a review of the third multiplier cycle at
 five and six multipliers, which worked every loop, the early selections and
 the hold registers through the tables and ran the bench at 5, 6 and 7
-multipliers. It found no functional fault.
+multipliers. It found no functional fault. Rows R16 to R22 come from a review
+of the floorplan change after the first full pass, which worked the new
+arrangement of a voice cluster and a mix cluster against its budgets and the
+figures of the first layout.
 
 Bench runs are named by their ``+test=`` argument (Narrows-AME verification,
 section Runs).
@@ -217,3 +220,78 @@ section Runs).
      - The text is limited to W = 4 and gives the legal ranges at W = 5
        and 6.
      - ``model/schedule.py check`` (plan tables match)
+   * - R16
+     - The voice cluster holds about 502,000 um2 after repair (63% of the
+       cell area), and a 370 um voice channel is 87.5% full in revision A and
+       92.7% in revision B. No width fits, because the three macro columns
+       leave only 593 um for both channels and both edge strips.
+     - serious
+     - Channels are sized from the area after repair, with each outer
+       column's row channels and edge strip counted in its cluster: about
+       455 um for the voice channel and 115 um for the mix channel, about 56%
+       and 48% in revision A.
+     - Region budget of both revisions before the first placement; region
+       utilization after repair in each placement record
+   * - R17
+     - The center row channels, kept for the crossing, already carry the
+       data edges of ``u_context2``, ``u_mix_bank3`` and ``u_mix_bank0`` (64
+       nets at the worst cut), while the crossing needed at least 101 nets
+       (the 26-bit sample bus and the 75 nets of port 0 of ``u_context0``).
+       Revision A has room for 77 at half the met3 tracks, and revision B for
+       14.
+     - serious
+     - ``u_context0`` and the send gain registers move to a gain loader in the
+       mix cluster, told only the voice, the slot and a strobe. Register
+       access to words 0 to 7 reaches it over a registered link of two-bit
+       beats. The send units keep their own sample tags, the index included.
+       The crossing is 73 nets (Narrows-AME plan, Floorplan), and it also uses
+       the south band and the north strip.
+     - ``context_writes`` (send gains of the current, prefetched and idle
+       voices, written and read); the gain loader's and send units'
+       assertions in every run; net count at every cut of the center column
+       and global route of both revisions
+   * - R18
+     - Each outer column's north row channel carries two data edges (96 to 99
+       nets), 73 to 75% of its met3 tracks in revision B, and taking the whole
+       strip from the row channels leaves 285 tracks for 163 nets.
+     - serious
+     - Revision A has 130 um above the middle row and 110 um above the south
+       row. Revision B takes about 30 um of its strip from the south band,
+       10 um from the north strip and the rest from the row channels.
+     - Region budget and global route of revision B
+   * - R19
+     - No bank can turn the control pins of both its ports to the mix
+       channel, because they lie on opposite short edges. For the two center
+       banks the far side is the voice channel.
+     - minor
+     - ``u_mix_bank3`` and ``u_mix_bank0`` are mirrored so that port 0 faces
+       the mix channel. Their port 1 select and address (20 nets) are counted
+       in the crossing.
+     - Floorplan check of macro orientation; net count at the center column
+   * - R20
+     - With cell-free center row channels, no capture or write register can
+       stand at the center macros' edges, and the read data of
+       ``u_mix_bank3`` runs about 700 um unregistered in the half cycle after
+       the falling edge.
+     - minor
+     - One row of capture and write registers is allowed along each center
+       macro edge.
+     - Setup at the slow corner on the SRAM read paths of the center macros
+       in the sign-off run
+   * - R21
+     - The free area of the frozen outline is 1,878,629 um2, not 795,417 /
+       0.42 = 1,893,850 um2, so the strip of one eighth of it is 86.91 um, not
+       87.6 um.
+     - minor
+     - Revision B is 2,722 by 1,614.34 um. Revision A is at 42.3% for the
+       freeze cell area.
+     - Target check of utilization for both revisions; ``die_area_um2``
+       goals
+   * - R22
+     - At the first layout's pin pitch, 73 of the 98 mix output pins fall
+       under ``u_mix_bank1``, whose south data edge runs the other way in the
+       same band (about 108 nets on 176 tracks).
+     - minor
+     - The mix output pins are packed at about 2 um pitch around the mix
+       channel, in the hub's order.
+     - Congestion map of the south band in the global-route record
