@@ -132,8 +132,13 @@ Runs
      - Writes of parameter and state words of the current, the prefetched,
        the previous and a not yet loaded voice, at the first, an early, a
        middle and the last request of a run, read back at once and at the
-       end. Same voice twice in a pass and on both sides of a pass boundary.
-     - R1, C2, C4
+       end. Send gains over the gain link: the current voice's gains written
+       and read back mid-run and taken by its next run in the frame, idle
+       voices' gains read before and after their runs and written for the
+       voice two runs ahead, the prefetched voice's gains read, one of them
+       written to zero earlier in the frame. Same voice twice in a pass and
+       on both sides of a pass boundary.
+     - R1, R17, C2, C4
    * - ``coeff_rewrite``
      - Thirteen voices at ratio 1, each alone in its pass, and a rewrite of one
        word of the phase in use at a different request of each.
@@ -293,6 +298,53 @@ which the rewritten word can take effect. It also checks:
 Outputs are judged only after a clock edge inside the first reset, so that
 random start states in gate-level runs are not judged.
 
+Assertions
+----------
+
+The RTL carries assertions that every run checks, and a failed assertion
+fails the run. Most guard a port or a buffer (the fetch unit's buffer, the
+arbiter's ports, the sequencer's slot order, each send unit's bank port, the
+drain). The ones below keep the send gains consistent now that the gain loader
+owns ``u_context0`` in the mix cluster. Each was seen to fail once, on a copy
+of the design without the guard that it checks, in the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Module
+     - Check
+     - Seen to fail on
+   * - ``ame_gain_loader``
+     - No register access starts on the gain link while a gain load is
+       requested, reading or writing its slot
+     - Arbiter not holding ``u_context0`` grants during a load
+       (``registers``, ``fabric_reset``)
+   * - ``ame_gain_loader``
+     - No gain load is requested while a register access is being received,
+       carried out or answered, so an access granted before a load is in
+       memory before the load reads it
+     - Sequencer starting a load while the gain link is busy (``registers``,
+       ``fabric_reset``)
+   * - ``ame_send``
+     - No gain slot is written while a valid sample tag up to the send stage
+       carries that slot
+     - Gain loader writing the other slot (``registers``,
+       ``context_writes``)
+   * - ``ame_memory_arbiter``
+     - No register access is granted while one is on the gain link
+     - Arbiter rearmed by a fallen request before the link is free
+       (``fabric_reset``)
+   * - ``ame_memory_arbiter``
+     - No answer arrives on the gain link unless an access is on it
+     - Gain loader answering a read twice (``registers``, ``context_writes``,
+       ``fabric_reset``)
+
+The fabric resets of ``fabric_reset`` also drop the bridge request while a
+gain access is on the link, and the next access then arrives before the link
+is free. Without the arbiter's rule that such a request rearms it, that run
+fails with a transfer held for more than 64 wait states.
+
 Case files
 ----------
 
@@ -395,6 +447,10 @@ What is not checked
   open. Runs write ``RAMP`` only while idle or with the gain on its target.
 - Writes to a preset or to a command-list entry that the engine is about to
   read.
+- A write to the send gains of a voice whose load is starting. Which run
+  takes it depends on timing at the ports, so ``gen_cases.py`` refuses it.
+  The gain loader's assertions check, in every run, the order that decides
+  it inside the design.
 - The restart within the discard window in ``resets`` relies on memory words
   that nothing wrote during the reset keeping their contents, which the
   interface leaves undefined. Every other frame after a core reset reloads
