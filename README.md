@@ -21,10 +21,14 @@ route overflows and its detailed route has 119,400 markers, because the
 channels between the nine macros carry more wire than they have tracks.
 Revision B has not been started.
 
-**RTL freeze.** The RTL is frozen at this version. It is the RTL of commit
-bb65da9, unchanged since run a11 and built in runs a11 to a18. From here on
-an RTL change needs a reason from a report, a review or a failing test.
-Freeze figures, from the routed layout of run a15 (`make outline`):
+**RTL freeze.** The RTL was frozen at commit bb65da9, unchanged since run
+a11 and built in runs a11 to a18. From then on an RTL change needs a reason
+from a report, a review or a failing test. One such change has been made
+since, for finding R17 of the design review: a gain loader in the mix
+cluster owns `u_context0` and the send gains, so that 73 nets cross the
+center column (Narrows-AME plan, section Floorplan). Synthesis gives 59,393
+cells with it, against 58,595 before, and no layout has been built from it
+yet. Freeze figures, from the routed layout of run a15 (`make outline`):
 
 | Quantity | Value |
 |---|---|
