@@ -26,6 +26,9 @@ module ame_pipeline
   output logic [2:0]    samples_taken,
   input  logic [15:0]   ramp_step,
 
+  input  logic [1:0][7:0][31:0] slot_send_words,
+  input  logic [1:0]    slot_loading,
+
   input  logic          drain_read,
   input  logic [8:0]    drain_address,
 
@@ -78,7 +81,6 @@ module ame_pipeline
   localparam int DONE_TIME = event_time(MULTIPLIERS, EVENT_SEND) + 6;
 
   // Context slots, each behind its own clock gate
-  logic [1:0][7:0][31:0]  slot_send_words;
   logic [1:0][15:0]       slot_step;
   logic [1:0][15:0]       slot_lowpass_coefficient;
   logic [1:0][15:0]       slot_volume;
@@ -105,7 +107,6 @@ module ame_pipeline
       .gated_clk   (slot_clock)
     );
 
-    logic [7:0][31:0]  send_words;
     logic [15:0]       step;
     logic [15:0]       lowpass_coefficient;
     logic [15:0]       volume;
@@ -120,9 +121,6 @@ module ame_pipeline
     always_ff @(posedge slot_clock) begin
       if (slot_context_write) begin
         case (context_word)
-          5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: begin
-            send_words[context_word[2:0]] <= context_data;
-          end
           5'd8: begin
             step <= context_data[15:0];
           end
@@ -156,7 +154,6 @@ module ame_pipeline
       end
     end
 
-    assign slot_send_words[s]          = send_words;
     assign slot_step[s]                = step;
     assign slot_lowpass_coefficient[s] = lowpass_coefficient;
     assign slot_volume[s]              = volume;
@@ -315,7 +312,6 @@ module ame_pipeline
   (* keep *) logic [DEPTH-1:0] tag_valid;
   (* keep *) logic [DEPTH-1:0] tag_slot;
   (* keep *) logic [DEPTH-1:0] tag_last;
-  logic [DEPTH-1:0][6:0]       tag_index;
 
   (* keep *) logic [1:0][DEPTH-1:0] unit_tag_valid;
   (* keep *) logic [1:0][DEPTH-1:0] unit_tag_slot;
@@ -332,9 +328,8 @@ module ame_pipeline
 
   always_ff @(posedge clk) begin
     if (window_phase[W - 1]) begin
-      tag_slot  <= {tag_slot[DEPTH-2:0], pending_slot};
-      tag_last  <= {tag_last[DEPTH-2:0], pending_last};
-      tag_index <= {tag_index[DEPTH-2:0], pending_index};
+      tag_slot <= {tag_slot[DEPTH-2:0], pending_slot};
+      tag_last <= {tag_last[DEPTH-2:0], pending_last};
     end
   end
 
@@ -469,28 +464,9 @@ module ame_pipeline
 
   assign bank_dout1_q = {mix_bank3_dout1_q, mix_bank2_dout1_q, mix_bank1_dout1_q, mix_bank0_dout1_q};
 
+  // Only the output sample and the tag inputs reach the sends from the voice side
   for (genvar b = 0; b < 4; b++) begin : g_send
     logic [1:0][3:0][15:0] send_gain;
-
-    // Own tags of the send unit
-    (* keep *) logic [DEPTH-1:0] send_tag_valid;
-    (* keep *) logic [DEPTH-1:0] send_tag_slot;
-    (* keep *) logic [DEPTH-1:0] send_tag_write;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        send_tag_valid <= '0;
-      end else if (window_phase[W - 1]) begin
-        send_tag_valid <= {send_tag_valid[DEPTH-2:0], sample_enter};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (window_phase[W - 1]) begin
-        send_tag_slot  <= {send_tag_slot[DEPTH-2:0], pending_slot};
-        send_tag_write <= {send_tag_write[DEPTH-2:0], pending_write};
-      end
-    end
 
     // Channel 4j + b has its gain in word 2j + b / 2, half b % 2
     for (genvar s = 0; s < 2; s++) begin : g_gain_slot
@@ -504,11 +480,12 @@ module ame_pipeline
     ) u_send (
       .clk            (clk),
       .rst_n          (rst_n),
-      .tag_valid      (send_tag_valid),
-      .tag_slot       (send_tag_slot),
-      .tag_write      (send_tag_write),
-      .tag_index      (tag_index),
+      .sample_enter   (sample_enter),
+      .pending_slot   (pending_slot),
+      .pending_write  (pending_write),
+      .pending_index  (pending_index),
       .slot_send_gain (send_gain),
+      .slot_loading   (slot_loading),
       .z_next         (z_next),
       .drain_read     (drain_read),
       .drain_address  (drain_address),

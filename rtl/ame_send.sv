@@ -3,17 +3,17 @@ module ame_send
   import ame_schedule_pkg::*;
 #(
   parameter int MULTIPLIERS = 7,
-  localparam int W = window_cycles(MULTIPLIERS),
-  localparam int DEPTH = pipeline_depth(MULTIPLIERS)
+  localparam int W = window_cycles(MULTIPLIERS)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [DEPTH-1:0]        tag_valid,
-  input  logic [DEPTH-1:0]        tag_slot,
-  input  logic [DEPTH-1:0]        tag_write,
-  input  logic [DEPTH-1:0][6:0]   tag_index,
+  input  logic                    sample_enter,
+  input  logic                    pending_slot,
+  input  logic                    pending_write,
+  input  logic [6:0]              pending_index,
 
   input  logic [1:0][3:0][15:0]   slot_send_gain,
+  input  logic [1:0]              slot_loading,
   input  logic [23:0]             z_next,
 
   input  logic                    drain_read,
@@ -60,6 +60,32 @@ module ame_send
   function automatic int write_stage(int channel_row);
     return (SEND_TIME + channel_row + 2) / W;
   endfunction
+
+  // Own sample tags, one stage per window, up to the last write
+  // Every send unit has its own copy, kept apart in synthesis, so that only
+  // the tag inputs cross from the voice side.
+  localparam int TAG_DEPTH = write_stage(3) + 1;
+
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_valid;
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_slot;
+  (* keep *) logic [TAG_DEPTH-1:0]      tag_write;
+  (* keep *) logic [TAG_DEPTH-1:0][6:0] tag_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else if (window_phase[W - 1]) begin
+      tag_valid <= {tag_valid[TAG_DEPTH-2:0], sample_enter};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_phase[W - 1]) begin
+      tag_slot  <= {tag_slot[TAG_DEPTH-2:0], pending_slot};
+      tag_write <= {tag_write[TAG_DEPTH-2:0], pending_write};
+      tag_index <= {tag_index[TAG_DEPTH-2:0], pending_index};
+    end
+  end
 
   // Send multiplier, idle in the cycles after the fourth at W = 5 and 6
   logic [15:0] send_gain;
@@ -185,5 +211,14 @@ module ame_send
     addr0 <= write_address;
     din0  <= write_data;
   end
+
+  // Check that the loader never writes a gain slot that a sample still reads
+  // Samples up to the send stage select their gains from the slot registers.
+  // verilator lint_off SYNCASYNCNET
+  for (genvar stage = 0; stage <= SEND_STAGE; stage++) begin : g_gain_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[stage] && slot_loading[tag_slot[stage]]))
+      else $error("gain slot %0d written while a sample at stage %0d reads it", tag_slot[stage], stage);
+  end
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
