@@ -16,6 +16,14 @@ set repair_growth [expr {767775.0 / 590027.0}]
 set unit_clusters {
     u_                          voice
     u_core                      voice
+    context1_                   voice
+    context2_                   voice
+    coeff_                      voice
+    command_list_               voice
+    context0_                   mix
+    mix_bank                    mix
+    mix_out                     mix
+    u_core.slot_send_words      mix
     u_core.u_pipeline.g_send    mix
     u_core.u_pipeline.u_send    mix
     u_core.u_mix_output         mix
@@ -45,37 +53,54 @@ proc is_tap {inst} {
     return [string match *tap* [[$inst getMaster] getName]]
 }
 
-# Give every unnamed cell the cluster of its nearest named neighbour through signal nets of modest fanout
+# Give every unnamed cell the cluster that most of the cells it drives have, repeating until no cell
+# changes, so that logic belongs with the registers it feeds; named cells keep their cluster
 puts "Attributing cells to clusters"
 set cluster_of [dict create]
-set queue {}
+set neighbours [dict create]
+set unnamed {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![counted_cell $inst] || [is_tap $inst]} continue
     set cluster [cluster_of_name [plain_name $inst]]
     if {$cluster ne ""} {
         dict set cluster_of $inst $cluster
-        lappend queue $inst
+        continue
     }
-}
-set named [llength $queue]
-while {[llength $queue]} {
-    set next {}
-    foreach inst $queue {
-        set cluster [dict get $cluster_of $inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {[dict exists $cluster_of $neighbour] || [[$neighbour getMaster] isBlock]
-                    || ![counted_cell $neighbour] || [is_tap $neighbour]} continue
-                dict set cluster_of $neighbour $cluster
-                lappend next $neighbour
+    lappend unnamed $inst
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$other isInputSignal] && ![[$neighbour getMaster] isBlock]} {
+                lappend others $neighbour
             }
         }
     }
-    set queue $next
+    dict set neighbours $inst $others
 }
+set named [dict size $cluster_of]
+for {set pass 1} {$pass <= 60} {incr pass} {
+    set changed 0
+    foreach inst $unnamed {
+        set votes [dict create voice 0 mix 0]
+        foreach neighbour [dict get $neighbours $inst] {
+            if {[dict exists $cluster_of $neighbour]} {
+                dict incr votes [dict get $cluster_of $neighbour]
+            }
+        }
+        if {[dict get $votes voice] + [dict get $votes mix] == 0} continue
+        set cluster [expr {[dict get $votes mix] > [dict get $votes voice] ? "mix" : "voice"}]
+        if {![dict exists $cluster_of $inst] || [dict get $cluster_of $inst] ne $cluster} {
+            dict set cluster_of $inst $cluster
+            incr changed
+        }
+    }
+    puts "Pass $pass: $changed cells changed cluster"
+    if {!$changed} break
+}
+puts "$named cells named, [dict size $cluster_of] attributed"
 
 # Sum the logic area of each cluster
 set logic_area [dict create voice 0.0 mix 0.0 unattributed 0.0]

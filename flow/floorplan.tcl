@@ -167,20 +167,56 @@ foreach inst $macros {
         [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
     create_blockage -region $halo_box -inst [$inst getName]
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
 # Keep the row channels of the center column free for the nets that cross it, but for one row of
-# capture and write registers along each macro edge. These blockages are hard, so they hold through
-# repair and legalization as well as global placement.
+# capture and write registers along each macro edge. These blockages are hard and cut the rows, so
+# they hold through repair and legalization as well as global placement, and no tap lands in them.
 set center_boxes [lmap wrapper {u_mix_bank0 u_mix_bank3 u_context2} {macro_box $wrapper}]
+set center_blocks {}
 set center_west [expr {[lindex [lindex $center_boxes 0] 0] - $macro_halo}]
 set center_east [expr {[lindex [lindex $center_boxes 0] 2] + $macro_halo}]
 foreach lower [lrange $center_boxes 0 1] upper [lrange $center_boxes 1 2] {
     set bottom [expr {[snap [expr {[lindex $lower 3] + $macro_halo - 1e-3}] $core_bottom $row_height] + 2 * $row_height}]
     set top [expr {[snap [expr {[lindex $upper 1] - $macro_halo}] $core_bottom $row_height] - $row_height}]
     create_blockage -region [list $center_west $bottom $center_east $top]
+    lappend center_blocks [list $center_west $bottom $center_east $top]
     puts [format "Center channel blockage from %.2f to %.2f um" $bottom $top]
 }
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Cut the rows under the center blockages too, which cut_rows leaves whole
+set cut_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach blocked $center_blocks {
+        lassign [lmap value $blocked {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_y [$box yMin]
+        set pieces {}
+        if {[$box xMin] < $x1} {
+            lappend pieces [list [$box xMin] [expr {($x1 - [$box xMin]) / $site_width}]]
+        }
+        if {[$box xMax] > $x2} {
+            set start [expr {[$box xMin] + int(ceil(($x2 - [$box xMin]) / double($site_width))) * $site_width}]
+            lappend pieces [list $start [expr {([$box xMax] - $start) / $site_width}]]
+        }
+        odb::dbRow_destroy $row
+        set part 0
+        foreach piece $pieces {
+            lassign $piece start sites
+            if {$sites > 0} {
+                odb::dbRow_create $block ${name}_[incr part] $site $start $row_y $orient HORIZONTAL $sites $site_width
+            }
+        }
+        incr cut_count
+        break
+    }
+}
+puts "Cut $cut_count rows under the center blockages"
 
 # Insert well taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
