@@ -458,6 +458,25 @@ module ame_pipeline
     .stored_lowpass           (stored_lowpass)
   );
 
+  // Check the window, the tags and the volume that the filter and volume unit's ramp relies on.
+  // A core reset restarts the window at phase 0 with every tag invalid.
+  localparam int RAMP_SOURCE_TIME = event_time(MULTIPLIERS, EVENT_RAMP) - 1;
+  localparam int RAMP_SOURCE_STAGE = RAMP_SOURCE_TIME / W;
+
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n)
+    unit_phase[PHASE_FILTER] == {$past(unit_phase[PHASE_FILTER][W-2:0]), $past(unit_phase[PHASE_FILTER][W-1])}
+    || (unit_phase[PHASE_FILTER] == W'(1) && unit_tag_valid[UNIT_FILTER] == '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(unit_phase[PHASE_FILTER][W-1]) || $stable(unit_tag_slot[UNIT_FILTER]));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(unit_phase[PHASE_FILTER][W-1]) || $stable(unit_tag_valid[UNIT_FILTER])
+    || (unit_phase[PHASE_FILTER] == W'(1) && unit_tag_valid[UNIT_FILTER] == '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(unit_phase[PHASE_FILTER][RAMP_SOURCE_TIME % W] && unit_tag_valid[UNIT_FILTER][RAMP_SOURCE_STAGE])
+    || $stable(slot_volume[unit_tag_slot[UNIT_FILTER][RAMP_SOURCE_STAGE]]));
+  // verilator lint_on SYNCASYNCNET
+
   // Sends, one per mix bank
   logic [3:0]        bank_csb0;
   logic [3:0]        bank_web0;
