@@ -241,3 +241,18 @@ signoff: $(GDS) $(LAYOUT_DB)
 	$(MAKE) scan-sim xcheck check-targets SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status
+
+# Proof that survivor 93 of the mutant check changes no output, against copies of the filter and
+# volume unit made from the RTL; FORMAL_TASKS=moved or unheld runs a bad input, which must fail
+SBY ?= sby
+FORMAL_DIR := build/formal
+FORMAL_TASKS ?= proof
+FORMAL_COPIES := $(FORMAL_DIR)/ame_filter_volume_inverted.sv $(FORMAL_DIR)/ame_filter_volume_moved.sv
+
+.PHONY: formal
+
+$(FORMAL_DIR)/ame_filter_volume_%.sv: rtl/ame_filter_volume.sv formal/mutant_copy.py
+	$(PYTHON_EXE) formal/mutant_copy.py $* $@
+
+formal: $(FORMAL_COPIES) formal/mutant_ramp_target.sby formal/mutant_ramp_target.sv
+	$(SBY) -f --prefix $(FORMAL_DIR)/mutant_ramp_target formal/mutant_ramp_target.sby $(FORMAL_TASKS)
