@@ -410,13 +410,20 @@ Surviving mutants
 -----------------
 
 In the whole sign-off run of run a15 (commit 2628a6a) the mutant check
-passes with two survivors, both in control logic. Survivor 94 is survivor
-93 below under a new number. Survivor 93 inverts the window phase that
-loads ``target`` in ``ame_filter_volume`` (line 134), so that ``target``
-loads in every other cycle of the window instead. It most likely changes no
-output, because the slot's volume and the slot tag that select ``target``
-hold steady across the window, but this has not been proved, and no test
-aims at it yet.
+passes with two survivors, both in control logic. Survivor 94 is the fetch
+range survivor of commit 2a697a7 below, under a new number. Survivor 93
+inverts the window phase that loads ``target`` in ``ame_filter_volume``
+(line 134), but not the one that loads ``gain_source``. At five multipliers
+the window has six cycles, and ``target`` then loads in phases 0, 1, 2, 3
+and 5 instead of phase 4. The gain register reads ``target`` only in phase
+5, where the mutant holds the value taken in phase 3 instead of phase 4. The
+tags shift only at the end of phase 5, so both values come from the volume
+of one slot, and they differ only if a context load writes that slot's word
+9 in phase 3 while its tag in stage 7 is valid. The sequencer loads only a
+free slot, one whose last sample has passed stage 10, so this never happens.
+Survivor 93 is proved equivalent under these conditions by ``make formal``,
+and every bench run checks the conditions themselves. Sign-off's own proof
+did not decide it within its minute, so sign-off lists it as a survivor.
 
 The mutant check of commit 2a697a7 (``signoff run --only mutants``) had two
 survivors, both of which change no output in any reachable state, so no
@@ -431,3 +438,96 @@ test can catch them:
   cycle. The fetch unit takes the range while it is valid, and its inputs
   (the loaded position, step and voice) cannot change between the capture
   and the take, because the next load needs the slot that the take frees.
+
+Proof of survivor 93
+~~~~~~~~~~~~~~~~~~~~
+
+``formal/mutant_copy.py`` writes a copy of ``rtl/ame_filter_volume.sv``
+with the mutation, as module ``ame_filter_volume_mutant``, and stops if the
+load it edits is not found exactly once. ``formal/mutant_ramp_target.sv``
+drives the unit and the copy with the same free inputs at five multipliers
+and asserts that ``z_next``, ``stored_gain`` and ``stored_lowpass`` agree in
+every cycle, valid or not. The unit has no reset, so both copies start from
+one arbitrary state that they share, with the window in phase 0 and no valid
+tag, as a core reset leaves them. The proof is a k-induction on
+``smtbmc z3`` rather than Yices, which can pass a false property on wide
+sums such as the multipliers'. To let the induction close, it also proves
+that the window is one-hot, that every register except ``target`` is equal
+in both copies, and that both ``target`` registers are equal in every cycle
+in which the gain register loads. In other cycles, for example in phases 0
+to 3 and during a core reset, the two ``target`` registers can differ, and
+the proof shows that this reaches no output.
+
+::
+
+   make formal                       # the proof, fails unless it passes
+   make formal FORMAL_TASKS=unheld   # a bad input, passes when the proof fails
+
+The proof assumes only the following of its inputs. Each assumption is
+asserted beside the ``u_filter_volume`` instance in ``ame_pipeline``, with
+the check disabled during a core reset, so that every bench run checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Seen to fail on
+   * - The unit's window phase rotates by one each cycle, or restarts at
+       phase 0 with no valid tag (a core reset)
+     - The unit's phase copy rotating by two, at 142 ns
+   * - The slot tags change only after phase 5
+     - The unit's slot tags shifting after phase 4 instead, at 0.453 ms
+   * - The valid tags change only after phase 5, or clear at a restart
+     - The unit's valid tags shifting after phase 4 as well, at 0.443 ms
+   * - In phase 4, with the stage 7 tag valid, the volume of its slot equals
+       that of phase 3
+     - A load whose word 8 also writes the volume of both slots, at 0.453 ms
+
+The bad inputs in the second column were scratch edits of
+``ame_pipeline.sv``, each built into the testbench and run on ``workload``,
+and were not kept. A temporary probe in the nine runs counted 740 writes of
+word 9. The 638 that fall in phase 4 with a valid stage 7 tag all write the
+other slot, and the 14 that fall in phase 3 all meet an invalid stage 7 tag.
+
+The tasks of ``formal/mutant_ramp_target.sby`` gave these results with
+SymbiYosys 0.68 and Z3 4.13.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Result
+     - Wall time
+   * - ``proof``
+     - Survivor 93
+     - PASS, base case to depth 16, induction successful at step 14
+     - 9 s, with the copies made
+   * - ``unheld``
+     - Survivor 93 without the volume assumption
+     - FAIL (expected), ``target`` differs at the gain load in step 11
+     - 3 s
+   * - ``moved``
+     - ``target`` loaded in phase 0, two phases after its own
+     - FAIL (expected), ``target`` differs at the gain load in step 11
+     - 3 s
+   * - ``unheld_port``, ``moved_port``
+     - The same, in cover mode with the assertions removed
+     - ``stored_gain`` differs at step 12
+     - 3 s each
+
+The depth of 16 lets the base case reach the first load of the gain register
+with a valid tag (step 11) and the outputs after it, so that a bad input
+fails with a real trace instead of an undecided induction. With the volume
+assumption removed from the ``proof`` task, ``make formal`` stops with
+``DONE (FAIL, rc=2)``. Without the extra assertions, ``abc pdr`` had not
+finished the proof when it was stopped after 15 minutes, and Z3 spent 30
+minutes in the first steps of the ``moved`` base case, both held up by the
+multipliers.
+
+The proof covers the unit alone. If a slot's volume did change in phase 3
+under a valid tag, the difference would reach ``stored_gain`` and ``z_next``,
+and through them the stored state words and the drains. That the sequencer
+never loads a slot in use is checked only by the bench runs, through the
+last assumption above, and is not proved for every input of the block. Scan
+shift, which can load any state, is outside the proof.
