@@ -483,11 +483,14 @@ the check disabled during a core reset, so that every bench run checks it.
        that of phase 3
      - A load whose word 8 also writes the volume of both slots, at 0.453 ms
 
-The bad inputs in the second column were scratch edits of
-``ame_pipeline.sv``, each built into the testbench and run on ``workload``,
-and were not kept. A temporary probe in the nine runs counted 740 writes of
-word 9. The 638 that fall in phase 4 with a valid stage 7 tag all write the
-other slot, and the 14 that fall in phase 3 all meet an invalid stage 7 tag.
+With the four assertions in place, ``signoff run signoff/narrows_ame.toml
+--only design,bench`` passes, with all nine runs ending in ``BENCH PASS``
+(10.9 s of simulation in all). The bad inputs in the second column were
+scratch edits of ``ame_pipeline.sv``, each built into the testbench and run
+on ``workload``, and were not kept. A temporary probe in the nine runs
+counted 740 writes of word 9. The 638 that fall in phase 4 with a valid
+stage 7 tag all write the other slot, and the 14 that fall in phase 3 all
+meet an invalid stage 7 tag.
 
 The tasks of ``formal/mutant_ramp_target.sby`` gave these results with
 SymbiYosys 0.68 and Z3 4.13.3:
