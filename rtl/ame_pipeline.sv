@@ -463,13 +463,13 @@ module ame_pipeline
     unit_phase[PHASE_FILTER] == {$past(unit_phase[PHASE_FILTER][W-2:0]), $past(unit_phase[PHASE_FILTER][W-1])}
     || (unit_phase[PHASE_FILTER] == W'(1) && unit_tag_valid[UNIT_FILTER] == '0));
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(unit_phase[PHASE_FILTER][W-1]) || $stable(unit_tag_slot[UNIT_FILTER]));
+    $past(unit_phase[PHASE_FILTER][W-1]) || unit_tag_slot[UNIT_FILTER] == $past(unit_tag_slot[UNIT_FILTER]));
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(unit_phase[PHASE_FILTER][W-1]) || $stable(unit_tag_valid[UNIT_FILTER])
+    $past(unit_phase[PHASE_FILTER][W-1]) || unit_tag_valid[UNIT_FILTER] == $past(unit_tag_valid[UNIT_FILTER])
     || (unit_phase[PHASE_FILTER] == W'(1) && unit_tag_valid[UNIT_FILTER] == '0));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(unit_phase[PHASE_FILTER][RAMP_SOURCE_TIME % W] && unit_tag_valid[UNIT_FILTER][RAMP_SOURCE_STAGE])
-    || $stable(slot_volume[unit_tag_slot[UNIT_FILTER][RAMP_SOURCE_STAGE]]));
+    || slot_volume[unit_tag_slot[UNIT_FILTER][RAMP_SOURCE_STAGE]] == $past(slot_volume[unit_tag_slot[UNIT_FILTER][RAMP_SOURCE_STAGE]]));
   // verilator lint_on SYNCASYNCNET
 
   // Sends, one per mix bank
