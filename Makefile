@@ -1,7 +1,6 @@
 # Narrows-AME build
 
 DESIGN := narrows_ame
-CONFIG := signoff/$(DESIGN).toml
 DESIGN_JSON ?= design.json
 
 YOSYS ?= yosys
@@ -16,6 +15,14 @@ export DESIGN_JSON
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
+# Revision: A or B. Both share the netlist and the macro views in build/, and each builds its stages
+# into a folder of its own, so that both can exist side by side.
+REVISION ?= A
+REVISION_NAME := $(if $(filter B,$(REVISION)),rev_b,rev_a)
+BUILD_DIR := build/$(REVISION_NAME)
+export REVISION BUILD_DIR
+CONFIG := signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_revb,).toml
+
 RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -24,10 +31,10 @@ SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 VIEWS := $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef build/views/$(macro).lib)
 
 NETLIST := build/synth/$(DESIGN).v
-FLOORPLAN_DB := build/floorplan/floorplan.odb
-PDN_DB := build/pdn/pdn.odb
-GLOBAL_DB := build/place/global.odb
-PLACED_DB := build/place/placed.odb
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
+PDN_DB := $(BUILD_DIR)/pdn/pdn.odb
+GLOBAL_DB := $(BUILD_DIR)/place/global.odb
+PLACED_DB := $(BUILD_DIR)/place/placed.odb
 
 .PHONY: all views synth floorplan pdn place place-global early check-floorplan budget ci clean
 .DELETE_ON_ERROR:
@@ -60,13 +67,13 @@ floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(NETLIST) flow/floorplan.tcl flow/common.tcl flow/south_pin_order.txt $(SDC_FILES) $(VIEWS)
 	@mkdir -p $(@D)
-	$(OPENROAD_RUN) -log build/floorplan/floorplan.log flow/floorplan.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/floorplan/floorplan.log flow/floorplan.tcl
 
 # Cell area by cluster and nets across every cut, for revision A and for revision B's outline
-BUDGET_B_DIR := build/budget_b
+BUDGET_B_DIR := $(BUILD_DIR)/budget_b
 
 budget: $(FLOORPLAN_DB) flow/budget.tcl flow/regions.tcl
-	$(OPENROAD_RUN) -log build/floorplan/budget.log flow/budget.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/floorplan/budget.log flow/budget.tcl
 	@mkdir -p $(BUDGET_B_DIR)
 	REVISION=B FLOORPLAN_DIR=$(BUDGET_B_DIR) $(OPENROAD_RUN) -log $(BUDGET_B_DIR)/floorplan.log flow/floorplan.tcl
 	BUDGET_DB=$(BUDGET_B_DIR)/floorplan.odb BUDGET_REPORT=$(BUDGET_B_DIR)/budget.rpt \
@@ -77,28 +84,28 @@ pdn: $(PDN_DB)
 
 $(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl flow/common.tcl
 	@mkdir -p $(@D)
-	$(OPENROAD_RUN) -log build/pdn/pdn.log flow/pdn.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/pdn/pdn.log flow/pdn.tcl
 
 # Placement; PLACE_TIMING=0 places without timing, and a stamp of the setting rebuilds the database when it changes
 PLACE_TIMING ?= 1
 export PLACE_TIMING
-PLACE_STAMP := build/place/timing-$(PLACE_TIMING).stamp
+PLACE_STAMP := $(BUILD_DIR)/place/timing-$(PLACE_TIMING).stamp
 
 place-global: $(GLOBAL_DB)
 
 $(PLACE_STAMP):
 	@mkdir -p $(@D)
-	@rm -f build/place/timing-*.stamp
+	@rm -f $(BUILD_DIR)/place/timing-*.stamp
 	@touch $@
 
 $(GLOBAL_DB): $(PDN_DB) $(PLACE_STAMP) flow/place.tcl flow/common.tcl flow/regions.tcl flow/scan.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	PLACE_STEP=global $(OPENROAD_RUN) -log build/place/global.log flow/place.tcl
+	PLACE_STEP=global $(OPENROAD_RUN) -log $(BUILD_DIR)/place/global.log flow/place.tcl
 
 place: $(PLACED_DB)
 
 $(PLACED_DB): $(GLOBAL_DB) flow/place.tcl flow/pictures.tcl
-	PLACE_STEP=detail $(OPENROAD_RUN) -log build/place/detail.log flow/place.tcl
+	PLACE_STEP=detail $(OPENROAD_RUN) -log $(BUILD_DIR)/place/detail.log flow/place.tcl
 	PICTURE_DB=$@ xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -exit flow/pictures.tcl
 
 # Sign-off of constraints and taps before routing
@@ -119,7 +126,7 @@ ci:
 	$(MAKE) check-floorplan PLACED_FOR_CHECK=$(GLOBAL_DB) PLACE_TIMING=0
 
 clean:
-	rm -rf build/views build/synth build/floorplan build/pdn build/place build/check
+	rm -rf build/views build/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/check
 
 # ----------------------------------------------------------------------------
 # Verification, sign-off and the later physical stages
@@ -127,24 +134,24 @@ clean:
 # ----------------------------------------------------------------------------
 
 # Clock trees, from the placed database
-CTS_DB := build/cts/cts.odb
+CTS_DB := $(BUILD_DIR)/cts/cts.odb
 
 cts: $(CTS_DB)
 
 $(CTS_DB): $(PLACED_DB) flow/cts.tcl flow/common.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	$(OPENROAD_RUN) -log build/cts/cts.log flow/cts.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl
 
 # Global routing with antenna diodes, then detailed routing and fill
-GLOBAL_ROUTE_DB := build/route/global.odb
-ROUTED_DB := build/route/routed.odb
-ROUTED_DEF := build/route/$(DESIGN).def
+GLOBAL_ROUTE_DB := $(BUILD_DIR)/route/global.odb
+ROUTED_DB := $(BUILD_DIR)/route/routed.odb
+ROUTED_DEF := $(BUILD_DIR)/route/$(DESIGN).def
 
 route-global: $(GLOBAL_ROUTE_DB)
 
 $(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route.tcl flow/common.tcl flow/regions.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	ROUTE_STEP=global $(OPENROAD_RUN) -log build/route/global.log flow/route.tcl
+	ROUTE_STEP=global $(OPENROAD_RUN) -log $(BUILD_DIR)/route/global.log flow/route.tcl
 
 route: $(ROUTED_DB)
 
@@ -156,33 +163,33 @@ ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
 
 $(ROUTED_DB) $(ROUTED_DEF) &: $(GLOBAL_ROUTE_DB) flow/route.tcl
-	ROUTE_STEP=detail $(OPENROAD_RUN) -log build/route/detail.log flow/route.tcl
+	ROUTE_STEP=detail $(OPENROAD_RUN) -log $(BUILD_DIR)/route/detail.log flow/route.tcl
 	PICTURE_DB=$(ROUTED_DB) xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -exit flow/pictures.tcl
 
 # Timing ECO on the routed database, with sign-off's parasitics where a sign-off run left them
-ECO_DB := build/eco/eco.odb
-ECO_DEF := build/eco/$(DESIGN).def
+ECO_DB := $(BUILD_DIR)/eco/eco.odb
+ECO_DEF := $(BUILD_DIR)/eco/$(DESIGN).def
 
 eco: $(ECO_DB)
 
 $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl
 	@mkdir -p $(@D)
-	$(OPENROAD_RUN) -log build/eco/eco.log flow/eco.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
 
 # Layout that the GDS and the hand-off views are made from: route, or eco once an ECO is taken;
 # a stamp of the setting makes both again when it changes
 LAYOUT ?= route
 LAYOUT_DB := $(if $(filter eco,$(LAYOUT)),$(ECO_DB),$(ROUTED_DB))
 LAYOUT_DEF := $(if $(filter eco,$(LAYOUT)),$(ECO_DEF),$(ROUTED_DEF))
-LAYOUT_STAMP := build/layout-$(LAYOUT).stamp
+LAYOUT_STAMP := $(BUILD_DIR)/layout-$(LAYOUT).stamp
 
 $(LAYOUT_STAMP):
 	@mkdir -p $(@D)
-	@rm -f build/layout-*.stamp
+	@rm -f $(BUILD_DIR)/layout-*.stamp
 	@touch $@
 
 # GDS, with the kit's cells and the SRAMs merged
-GDS := build/gds/$(DESIGN).gds
+GDS := $(BUILD_DIR)/gds/$(DESIGN).gds
 
 gds: $(GDS)
 
@@ -192,7 +199,7 @@ $(GDS): $(LAYOUT_STAMP) $(LAYOUT_DEF) flow/gds.py $(VIEWS)
 
 # Hand-off views: abstract, netlists, constraints and parasitics in one session, then each corner's
 # timing model in a session of its own
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_COMMON := $(foreach view,lef v sdc spef,$(HANDOFF_DIR)/$(DESIGN).$(view))
 HANDOFF_SLOW := $(HANDOFF_DIR)/$(DESIGN)__ss_100C_1v60.lib
 HANDOFF_FAST := $(HANDOFF_DIR)/$(DESIGN)__ff_n40C_1v95.lib
@@ -234,7 +241,7 @@ outline: $(LAYOUT_DB)
 .PHONY: outline
 
 # Whole sign-off of the layout and its GDS, then the own checks; fails when either fails
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := $(if $(filter eco,$(LAYOUT)),eco/eco,route/routed)

@@ -1,7 +1,10 @@
 # Region budget of narrows_ame before placement
 
-set budget_db [expr {[info exists ::env(BUDGET_DB)] ? $::env(BUDGET_DB) : "build/floorplan/floorplan.odb"}]
-set budget_report [expr {[info exists ::env(BUDGET_REPORT)] ? $::env(BUDGET_REPORT) : "build/floorplan/reports/budget.rpt"}]
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
+set budget_db [expr {[info exists ::env(BUDGET_DB)] ? $::env(BUDGET_DB) : "$build_dir/floorplan/floorplan.odb"}]
+set budget_report [expr {[info exists ::env(BUDGET_REPORT)] ? $::env(BUDGET_REPORT) : "$build_dir/floorplan/reports/budget.rpt"}]
 read_db $budget_db
 source flow/regions.tcl
 

@@ -1,6 +1,9 @@
 # Clock trees of narrows_ame
 
-read_db build/place/placed.odb
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
+read_db $build_dir/place/placed.odb
 set stage_corners {slow fast}
 source flow/common.tcl
 read_constraints constraints/flow.sdc
@@ -17,7 +20,7 @@ set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* *
 # Keep tie cells one site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-file mkdir build/cts/reports
+file mkdir $build_dir/cts/reports
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
@@ -127,7 +130,7 @@ read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "Before timing repair"
-report_corners build/cts/reports/tree.rpt
+report_corners $build_dir/cts/reports/tree.rpt
 
 # Repair slew, capacitance and fanout with the trees in place
 repair_design
@@ -147,17 +150,17 @@ detailed_placement -max_displacement {1500 400}
 optimize_mirroring
 check_placement -verbose
 check_supplies
-write_db build/cts/cts.odb
+write_db $build_dir/cts/cts.odb
 
 # Report timing at both corners
 estimate_parasitics -placement
 puts "After timing repair"
-report_corners build/cts/reports/corners.rpt
-report_cts -out_file build/cts/reports/cts.rpt
-set timing_report build/cts/reports/timing.rpt
+report_corners $build_dir/cts/reports/corners.rpt
+report_cts -out_file $build_dir/cts/reports/cts.rpt
+set timing_report $build_dir/cts/reports/timing.rpt
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew capacitance fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_unit_slack build/cts/reports/units.rpt
+report_unit_slack $build_dir/cts/reports/units.rpt
 puts "Clock trees and repair added [expr {[llength [$block getInsts]] - $cells_before}] cells, $tree_buffers of them in the trees"
 report_design_area

@@ -1,6 +1,9 @@
 # Timing ECO of narrows_ame
 
-read_db build/route/routed.odb
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
+read_db $build_dir/route/routed.odb
 set stage_corners {slow fast}
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -22,17 +25,17 @@ set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* *
 # Keep tie cells one site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-file mkdir build/eco/reports
+file mkdir $build_dir/eco/reports
 set block [ord::get_db_block]
 
 # Read sign-off's parasitics of each corner, else the routing stage's extraction, else estimate them
 # Sign-off's files count only when they are newer than the routed database. The session itself must
 # not extract before the database is written, because extraction drops the router's patches.
-set parasitics build/signoff/$design/parasitics
+set parasitics $build_dir/signoff/parasitics
 set spef_files [dict create slow $parasitics/ss_100C_1v60.spef fast $parasitics/ff_n40C_1v95.spef]
 foreach spef [dict values $spef_files] {
-    if {![file exists $spef] || [file mtime $spef] < [file mtime build/route/routed.odb]} {
-        set spef_files [dict create slow build/route/$design.spef fast build/route/$design.spef]
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route/routed.odb]} {
+        set spef_files [dict create slow $build_dir/route/$design.spef fast $build_dir/route/$design.spef]
         break
     }
 }
@@ -46,7 +49,7 @@ if {[file exists [dict get $spef_files slow]]} {
     estimate_parasitics -placement
 }
 puts "Before the ECO"
-report_corners build/eco/reports/before.rpt
+report_corners $build_dir/eco/reports/before.rpt
 
 # Record each cell's master and place, and each net's pins, to find what the repair changes
 proc layout_state {block} {
@@ -120,11 +123,11 @@ foreach name [dict keys $touched] {
 puts "The ECO changed [dict size $touched] nets; removed the wires of $rewired"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file build/eco/reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/eco/reports/congestion.rpt
 set_thread_count 8
 set start [clock seconds]
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc build/eco/reports/drc.rpt -verbose 1
+    -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
 
 # Repair antennas on the new routes, and route again, twice at most
 for {set round 1} {$round <= 2} {incr round} {
@@ -133,7 +136,7 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc build/eco/reports/drc.rpt -verbose 1
+        -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
 }
 set_thread_count 4
 puts [format "ECO routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
@@ -145,27 +148,27 @@ check_placement -verbose
 check_supplies
 
 # Save the database, the DEF and the netlists before extraction
-write_db build/eco/eco.odb
-write_def build/eco/$design.def
-write_verilog build/eco/$design.v
-write_verilog -include_pwr_gnd build/eco/${design}_power.v
+write_db $build_dir/eco/eco.odb
+write_def $build_dir/eco/$design.def
+write_verilog $build_dir/eco/$design.v
+write_verilog -include_pwr_gnd $build_dir/eco/${design}_power.v
 
 # Report the router's markers, antennas and timing after the ECO
 set markers 0
-if {[file exists build/eco/reports/drc.rpt]} {
-    set report [open build/eco/reports/drc.rpt]
+if {[file exists $build_dir/eco/reports/drc.rpt]} {
+    set report [open $build_dir/eco/reports/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
 puts "The ECO's routing left $markers DRC markers"
-set antenna_nets [check_antennas -report_file build/eco/reports/antenna.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/eco/reports/antenna.rpt]
 puts "$antenna_nets nets break the antenna rule"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/eco/$design.spef
+write_spef $build_dir/eco/$design.spef
 foreach corner $stage_corners {
-    read_spef -corner $corner build/eco/$design.spef
+    read_spef -corner $corner $build_dir/eco/$design.spef
 }
 puts "After the ECO, extracted"
-report_corners build/eco/reports/after.rpt
+report_corners $build_dir/eco/reports/after.rpt
 report_design_area

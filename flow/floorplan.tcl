@@ -1,6 +1,9 @@
 # Floorplan of narrows_ame
 
 # Read the kit, the macros and the netlist
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -303,6 +306,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Remove the buffer trees that synthesis built without positions, so that repair buffers each net
+# where its cells are placed (chains of buf_2 at fanout 10 cost up to 3.2 ns of run a20's worst path)
+remove_buffers
+
 # Give each constant its own tie cell
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
@@ -311,7 +318,7 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 scan_replace
 
 # Save the database and reports
-set out_dir [expr {[info exists ::env(FLOORPLAN_DIR)] && $::env(FLOORPLAN_DIR) ne "" ? $::env(FLOORPLAN_DIR) : "build/floorplan"}]
+set out_dir [expr {[info exists ::env(FLOORPLAN_DIR)] && $::env(FLOORPLAN_DIR) ne "" ? $::env(FLOORPLAN_DIR) : "$build_dir/floorplan"}]
 file mkdir $out_dir/reports
 set report [open $out_dir/reports/macros.rpt w]
 puts $report [format "%-28s %-36s %10s %10s %6s" instance master x_um y_um orient]

@@ -1,6 +1,9 @@
 # Power grid of narrows_ame
 
-read_db build/floorplan/floorplan.odb
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
+read_db $build_dir/floorplan/floorplan.odb
 source flow/common.tcl
 
 # Connect cell and SRAM supplies
@@ -29,4 +32,4 @@ pdngen
 # Fail on any supply that the grid does not reach
 check_supplies -floorplanning
 
-write_db build/pdn/pdn.odb
+write_db $build_dir/pdn/pdn.odb

@@ -1,10 +1,13 @@
 # Placement of narrows_ame
 
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set step $::env(PLACE_STEP)
 if {$step eq "global"} {
-    read_db build/pdn/pdn.odb
+    read_db $build_dir/pdn/pdn.odb
 } else {
-    read_db build/place/global.odb
+    read_db $build_dir/place/global.odb
 }
 source flow/common.tcl
 source flow/regions.tcl
@@ -27,7 +30,7 @@ set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* *
 # Keep tie cells one site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-file mkdir build/place/reports
+file mkdir $build_dir/place/reports
 
 if {$step eq "global"} {
     # Place timing-driven at a density above the design's own (0.60 with padding), so that connected
@@ -52,8 +55,8 @@ if {$step eq "global"} {
     stitch_scan_chains
     connect_scan_enable
     check_supplies -floorplanning
-    write_db build/place/global.odb
-    report_regions build/place/reports/global_regions.rpt
+    write_db $build_dir/place/global.odb
+    report_regions $build_dir/place/reports/global_regions.rpt
     exit
 }
 
@@ -65,9 +68,10 @@ foreach port {scan_mode scan_en} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, then setup within 1,000 moves with estimated wires
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -max_iterations 1000
 
 # Legalize, reaching far enough to take cells out of the center column's blocked row channels, where
 # global placement and wire buffers leave some (136 cells failed at the default reach in run a19)
@@ -75,15 +79,15 @@ detailed_placement -max_displacement {1500 400}
 optimize_mirroring
 check_placement -verbose
 check_supplies
-write_db build/place/placed.odb
+write_db $build_dir/place/placed.odb
 
 # Report timing at the slow corner
 estimate_parasitics -placement
-set timing_report build/place/reports/timing.rpt
+set timing_report $build_dir/place/reports/timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-report_clock_slack build/place/reports/slack.rpt
-report_unit_slack build/place/reports/units.rpt
-report_regions build/place/reports/regions.rpt
+report_clock_slack $build_dir/place/reports/slack.rpt
+report_unit_slack $build_dir/place/reports/units.rpt
+report_regions $build_dir/place/reports/regions.rpt
 report_design_area

@@ -1,10 +1,13 @@
 # Routing of narrows_ame
 
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
-    read_db build/cts/cts.odb
+    read_db $build_dir/cts/cts.odb
 } else {
-    read_db build/route/global.odb
+    read_db $build_dir/route/global.odb
 }
 set stage_corners {slow fast}
 source flow/common.tcl
@@ -24,7 +27,7 @@ foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.25 0
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-file mkdir build/route/reports
+file mkdir $build_dir/route/reports
 set block [ord::get_db_block]
 
 # Keep tie cells one site clear of their neighbours when diodes are legalized
@@ -37,17 +40,17 @@ if {$step eq "global"} {
     if {[env_or ROUTE_CUGR 0]} {
         lappend router_args -use_cugr
     }
-    if {[catch {global_route {*}$router_args -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 15] -allow_congestion -congestion_report_file build/route/reports/congestion.rpt -verbose} message]} {
-        puts "Global routing overflows; markers are in build/route/reports/congestion.rpt"
+    if {[catch {global_route {*}$router_args -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 15] -allow_congestion -congestion_report_file $build_dir/route/reports/congestion.rpt -verbose} message]} {
+        puts "Global routing overflows; markers are in $build_dir/route/reports/congestion.rpt"
         error $message
     }
     puts [format "Global routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-    write_guides build/route/route.guide
+    write_guides $build_dir/route/route.guide
 
     # Report timing on the global routes
     estimate_parasitics -global_routing
     puts "After global routing"
-    report_corners build/route/reports/global.rpt
+    report_corners $build_dir/route/reports/global.rpt
 
     # Repair again with the global routes' parasitics, routing each change incrementally, so that
     # buffers and sizes follow the routed paths and not the placement's straight lines
@@ -59,24 +62,24 @@ if {$step eq "global"} {
         repair_timing -setup -max_iterations 1000 -verbose
         repair_timing -hold -hold_margin 0.05 -verbose
         detailed_placement -max_displacement {1500 400}
-        global_route -end_incremental -allow_congestion -congestion_report_file build/route/reports/congestion_repair.rpt
+        global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route/reports/congestion_repair.rpt
         puts [format "Repair on the global routes took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
         estimate_parasitics -global_routing
         puts "After repair on the global routes"
-        report_corners build/route/reports/global_repaired.rpt
-        write_guides build/route/route.guide
+        report_corners $build_dir/route/reports/global_repaired.rpt
+        write_guides $build_dir/route/route.guide
     }
 
     # Leave antenna repair to the rounds after detailed routing
     # At global routing, the diodes made the router route 23,263 nets again through the overflow,
     # which had not ended after 20 minutes (run record a11).
-    write_db build/route/global.odb
+    write_db $build_dir/route/global.odb
     exit
 }
 
 # Route in detail on eight threads, the only step that runs on more than four
 if {![grt::have_routes]} {
-    error "build/route/global.odb holds no global routes"
+    error "$build_dir/route/global.odb holds no global routes"
 }
 set_thread_count 8
 set start [clock seconds]
@@ -87,7 +90,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 detailed_route {*}$iteration_args \
-    -output_drc build/route/reports/drc.rpt -verbose 1
+    -output_drc $build_dir/route/reports/drc.rpt -verbose 1
 puts [format "Detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Repair antennas that the detailed routes left, and route again, twice at most (ANTENNA_ROUNDS)
@@ -97,7 +100,7 @@ for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 2]} {incr round} {
     puts "Round $round: $violations nets break the antenna rule after detailed routing"
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$iteration_args \
-        -output_drc build/route/reports/drc.rpt -verbose 1
+        -output_drc $build_dir/route/reports/drc.rpt -verbose 1
 }
 set_thread_count 4
 
@@ -108,32 +111,32 @@ check_placement -verbose
 check_supplies
 
 # Save the database, the DEF and the netlists before extraction, which drops the router's patches
-write_db build/route/routed.odb
-write_def build/route/narrows_ame.def
-write_verilog build/route/narrows_ame.v
-write_verilog -include_pwr_gnd build/route/narrows_ame_power.v
+write_db $build_dir/route/routed.odb
+write_def $build_dir/route/narrows_ame.def
+write_verilog $build_dir/route/narrows_ame.v
+write_verilog -include_pwr_gnd $build_dir/route/narrows_ame_power.v
 
 # Count the router's markers and the antenna violations
 set markers 0
-if {[file exists build/route/reports/drc.rpt]} {
-    set report [open build/route/reports/drc.rpt]
+if {[file exists $build_dir/route/reports/drc.rpt]} {
+    set report [open $build_dir/route/reports/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
 puts "Detailed routing left $markers DRC markers"
-check_antennas -report_file build/route/reports/antenna.rpt
+check_antennas -report_file $build_dir/route/reports/antenna.rpt
 report_wire_length -net * -detailed_route -summary
 
 # Extract at each corner with the kit's rules and report timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/route/narrows_ame.spef
+write_spef $build_dir/route/narrows_ame.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner build/route/narrows_ame.spef
+    read_spef -corner $corner $build_dir/route/narrows_ame.spef
 }
 puts "After detailed routing, extracted"
-report_corners build/route/reports/corners.rpt
-set timing_report build/route/reports/timing.rpt
+report_corners $build_dir/route/reports/corners.rpt
+set timing_report $build_dir/route/reports/timing.rpt
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew capacitance fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report

@@ -1,8 +1,11 @@
 # Hand-off views of narrows_ame
 
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set step $::env(VIEW_STEP)
 set views_db $::env(VIEWS_DB)
-set folder build/handoff
+set folder $build_dir/handoff
 
 # Read one corner for a timing model, and the slow corner otherwise
 read_db $views_db

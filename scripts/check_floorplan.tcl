@@ -1,6 +1,9 @@
 # Floorplan and scan check
 
 # Load the placed database, or a DEF with the kit's and the macros' LEFs
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     error "set CHECK_DB to a placed .odb or .def that exists"
 }
@@ -48,8 +51,8 @@ proc microns {value} {
 
 # Utilization by region against the limit, and of the block against the target
 puts "Checking utilization"
-file mkdir build/check
-set worst [report_regions build/check/[file rootname [file tail $design_file]].regions.rpt]
+file mkdir $build_dir/check
+set worst [report_regions $build_dir/check/[file rootname [file tail $design_file]].regions.rpt]
 if {$worst > $region_limit_pct} {
     fail [format "a region is %.1f%% full, above the %.0f%% limit" $worst $region_limit_pct]
 } else {

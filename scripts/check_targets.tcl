@@ -1,12 +1,15 @@
 # Utilization, pin and clock-tree targets
 
 # Clock-tree budgets of the plan at the slow corner, in ns: insertion delay, skew
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set tree_budgets {core_clk {4.5 0.6} fabric_clk {2.0 0.3}}
 
 set_thread_count 4
 
 # Load the slow and fast corners, then the routed database or a DEF with the kit's and the macros' LEFs
-set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/route/routed.odb"}]
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/route/routed.odb"}]
 if {![file exists $design_file]} {
     error "$design_file does not exist: set CHECK_DB to a routed .odb or a .def"
 }
@@ -175,11 +178,11 @@ foreach clock_port {core_clk fabric_clk} {
     }
 }
 if {$routed} {
-    file mkdir build/check
+    file mkdir $build_dir/check
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    write_spef build/check/targets.spef
-    read_spef build/check/targets.spef
+    write_spef $build_dir/check/targets.spef
+    read_spef $build_dir/check/targets.spef
     puts "     parasitics extracted from the routed wires"
 } else {
     estimate_parasitics -placement

@@ -1,11 +1,14 @@
 # Outline figures at RTL freeze
 
 # Target utilization, aspect ratio and core margin of the plan
+# Stage folder of the revision being built
+set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
+
 set target_utilization 0.42
 set aspect 1.6
 set core_margin 10.0
 
-set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/route/routed.odb"}]
+set design_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/route/routed.odb"}]
 if {![file exists $design_file]} {
     error "$design_file does not exist: set CHECK_DB to a routed .odb"
 }

@@ -46,8 +46,8 @@ if [ "${1:-}" = "--write-cut-case" ]; then
     exit 0
 fi
 
-database=${1:-${SCAN_DB:-build/route/routed.odb}}
-out=${SCAN_OUT:-build/scan}
+database=${1:-${SCAN_DB:-${BUILD_DIR:-build/rev_a}/route/routed.odb}}
+out=${SCAN_OUT:-${BUILD_DIR:-build/rev_a}/scan}
 models=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 start=$SECONDS
 

@@ -14,8 +14,8 @@ layout = "route/routed"
 # The layout's database and its GDS
 [files]
 synth = "build/synth/narrows_ame.v"
-odb = "build/$layout.odb"
-gds = "build/gds/narrows_ame.gds"
+odb = "build/rev_a/$layout.odb"
+gds = "build/rev_a/gds/narrows_ame.gds"
 
 [[mode]]
 name = "func"
