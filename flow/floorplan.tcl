@@ -162,7 +162,8 @@ foreach inst $macros {
     }
 }
 
-# Keep cells out of a 10 um halo around each macro
+# Keep cells out of a 10 um halo around each macro, and drop the rows of the edge strips, which are
+# narrower than the 14 um that tapcell needs to tap a row
 foreach inst $macros {
     set box [$inst getBBox]
     set halo_box [list \
@@ -185,7 +186,7 @@ foreach lower [lrange $center_boxes 0 1] upper [lrange $center_boxes 1 2] {
     puts [format "Center channel blockage from %.2f to %.2f um" $bottom $top]
 }
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # Cut the rows under the center blockages too, which cut_rows leaves whole
 set cut_count 0
