@@ -73,10 +73,12 @@ set_false_path -hold -from [get_cells {u_register_bridge.request_address* u_regi
 set_max_delay -ignore_clock_latency 12.195 -from [get_clocks core_clk] -to [get_pins {u_register_bridge.u_acknowledge_sync.stage1*/D}]
 # Leave the acknowledge synchronizer without a hold check, because its input is asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_register_bridge.u_acknowledge_sync.stage1*/D}]
+# Find the AHB slave's response registers as the registers behind its outputs
+set ahb_response_registers [get_fanin -to $ahb_outputs -startpoints_only -only_cells]
 # Bound the response into the AHB slave's registers to one core period, because it is held while the acknowledge is high and read two fabric cycles after it
-set_max_delay -ignore_clock_latency 12.195 -from [get_clocks core_clk] -to [get_cells {ahb_hrdata* ahb_hresp* ahb_hreadyout*}]
+set_max_delay -ignore_clock_latency 12.195 -from [get_clocks core_clk] -to $ahb_response_registers
 # Leave the response without a hold check, because it is held stable while it is read
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {ahb_hrdata* ahb_hresp* ahb_hreadyout*}]
+set_false_path -hold -from [get_clocks core_clk] -to $ahb_response_registers
 
 # Core-ready flag
 # Bound the flag into its synchronizer to one core period, because it is a two-stage synchronizer input

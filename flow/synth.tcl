@@ -39,11 +39,14 @@ yosys synth -top $top -flatten -booth -run :fine
 # Map adders to Kogge-Stone carry trees
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys synth -top $top -run fine:check -noabc
-yosys opt_clean -purge
 
 # Name each flip-flop after its register
-yosys splitnets
+# Rename before the purge, while each flip-flop still drives the register wire of its own module.
+# The purge keeps one name for each net, often a parent's (tap_operand_a for the resampler's history).
+# Split the nets after it, because a split bit would outrank an output port and cost the port a buffer.
 yosys rename -wire t:*DFF*
+yosys opt_clean -purge
+yosys splitnets
 
 # Cells kept out of synthesis
 set dont_use {
