@@ -30,6 +30,11 @@ yosys proc
 yosys setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$aldff\[Q\] t:\$dff t:\$adff t:\$aldff %u %i
 yosys select -assert-min 1 a:keep c:* %i
 
+# Split the kept flip-flops into single bits
+# A kept register whose bits all load one value (resampler_active) is still one cell here, and the
+# generic passes drop its equal bits, which left copy 1 a buffer of copy 0. simplemap keeps the attribute.
+yosys simplemap a:keep t:\$dff t:\$adff t:\$aldff %u %i
+
 # Drop assertions, which have no cells
 yosys chformal -remove
 
