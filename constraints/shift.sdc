@@ -48,15 +48,28 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 # Both clocks share one waveform here, so the functional crossings get setup and hold checks that
 # func.sdc leaves out. scan_en keeps every receiving flip-flop on its scan input, so only their
 # functional D pins are excepted. The lockup latch's path and the chains stay timed.
-# Leave the bridge's request into its synchronizer without a hold check, because scan_en holds the synchronizer on its scan input
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_register_bridge.u_request_sync.stage1*/D}]
-# Leave the request fields into the core without a hold check, because scan_en holds their core registers on their scan inputs
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_register_bridge.core_address*/D u_register_bridge.core_write*/D}]
-# Leave the acknowledge into its synchronizer without a hold check, because scan_en holds the synchronizer on its scan input
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_register_bridge.u_acknowledge_sync.stage1*/D}]
-# Find the AHB slave's response registers as the registers behind its outputs
+set request_sync_input [get_pins {u_register_bridge.u_request_sync.stage1*/D}]
+set request_field_inputs [get_pins {u_register_bridge.core_address*/D u_register_bridge.core_write*/D}]
+set acknowledge_sync_input [get_pins {u_register_bridge.u_acknowledge_sync.stage1*/D}]
 set ahb_response_registers [get_fanin -to $fabric_outputs -startpoints_only -only_cells]
+set response_inputs [get_pins -of_objects $ahb_response_registers -filter "lib_pin_name == D"]
+set ready_sync_input [get_pins {u_register_bridge.u_ready_sync.stage1*/D}]
+
+# Stop unless scan_en holds each of these flip-flops on its scan input
+foreach pin [concat $request_sync_input $request_field_inputs $acknowledge_sync_input $response_inputs $ready_sync_input] {
+    set enable [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == SCE"]
+    if {![llength $enable] || [sta::pin_sim_logic_value $enable] ne "1"} {
+        error "scan_en does not hold [get_full_name $pin] off in shift mode, so its hold check must stay"
+    }
+}
+
+# Leave the bridge's request into its synchronizer without a hold check, because scan_en holds the synchronizer on its scan input
+set_false_path -hold -from [get_clocks fabric_clk] -to $request_sync_input
+# Leave the request fields into the core without a hold check, because scan_en holds their core registers on their scan inputs
+set_false_path -hold -from [get_clocks fabric_clk] -to $request_field_inputs
+# Leave the acknowledge into its synchronizer without a hold check, because scan_en holds the synchronizer on its scan input
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync_input
 # Leave the response into the AHB slave's registers without a hold check, because scan_en holds them on their scan inputs
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects $ahb_response_registers -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks core_clk] -to $response_inputs
 # Leave the core-ready flag into its synchronizer without a hold check, because scan_en holds the synchronizer on its scan input
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_register_bridge.u_ready_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to $ready_sync_input
