@@ -30,6 +30,11 @@ yosys proc
 yosys setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$aldff\[Q\] t:\$dff t:\$adff t:\$aldff %u %i
 yosys select -assert-min 1 a:keep c:* %i
 
+# Split the kept flip-flops into single bits
+# A kept register whose bits all load one value (resampler_active) is still one cell here, and the
+# generic passes drop its equal bits, which left copy 1 a buffer of copy 0. simplemap keeps the attribute.
+yosys simplemap a:keep t:\$dff t:\$adff t:\$aldff %u %i
+
 # Drop assertions, which have no cells
 yosys chformal -remove
 
@@ -39,11 +44,14 @@ yosys synth -top $top -flatten -booth -run :fine
 # Map adders to Kogge-Stone carry trees
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys synth -top $top -run fine:check -noabc
-yosys opt_clean -purge
 
 # Name each flip-flop after its register
-yosys splitnets
+# Rename before the purge, while each flip-flop still drives the register wire of its own module.
+# The purge keeps one name for each net, often a parent's (tap_operand_a for the resampler's history).
+# Split the nets after it, because a split bit would outrank an output port and cost the port a buffer.
 yosys rename -wire t:*DFF*
+yosys opt_clean -purge
+yosys splitnets
 
 # Cells kept out of synthesis
 set dont_use {
