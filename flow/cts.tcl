@@ -135,14 +135,15 @@ report_corners $build_dir/cts/reports/tree.rpt
 # Repair slew, capacitance and fanout with the trees in place
 repair_design
 
-# Repair setup, then hold with 50 ps to spare at the fast corner
+# Repair setup, then hold with 50 ps to spare in both modes at every corner
 # Setup repair stops after 2,000 moves, because a netlist that misses the period by nanoseconds keeps
 # it busy for hours once the worst path stops improving.
 set start [clock seconds]
 repair_timing -setup -max_iterations 2000 -verbose
 puts [format "Setup repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 set start [clock seconds]
-repair_timing -hold -hold_margin 0.05 -verbose
+source flow/hold.tcl
+repair_hold_in_both_modes -out $build_dir/cts/hold
 puts [format "Hold repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Legalize the repair

@@ -73,11 +73,16 @@ remove_fillers
 lassign [layout_state $block] cells_before nets_before
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup within 1,000 moves, then hold with 50 ps to spare at the fast corner
+# Repair slew and capacitance, then setup within 1,000 moves, then hold with 50 ps to spare in both modes at every corner
 set start [clock seconds]
 repair_design
 repair_timing -setup -max_iterations 1000 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+source flow/hold.tcl
+if {[file exists [dict get $spef_files slow]]} {
+    repair_hold_in_both_modes -out $build_dir/eco/hold -spef $spef_files
+} else {
+    repair_hold_in_both_modes -out $build_dir/eco/hold
+}
 puts [format "Repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Legalize only new and resized cells, with every other cell locked where it is

@@ -20,7 +20,7 @@ read_constraints constraints/func.sdc
 # takes its 86.91 um strip from the south band (30 um), the north strip and the two row channels.
 set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "A"}]
 set outlines {
-    A {height 1701.25 south_band 110 channel_south 110 channel_north 130}
+    A {height 1701.25 south_band 100 channel_south 110 channel_north 140}
     B {height 1614.34 south_band 80 channel_south 74 channel_north 118}
 }
 if {![dict exists $outlines $revision]} {
@@ -48,8 +48,11 @@ set macro_halo 10.0
 # to the site and row grid. Widths and heights are those of the channels between the halos.
 set column_width 683.1
 set row_span 416.54
-set west_strip 11.0
-set voice_channel 455.0
+# The west strip carries the nets of u_coeff's port 0, whose control pins face it, and at 11 um it held
+# most of run a20's global-route overflow. The channel above the middle row carries two data edges
+# into the voice channel's corner, so it takes 10 um from the south band.
+set west_strip 35.0
+set voice_channel 431.0
 set mix_channel 115.0
 proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]

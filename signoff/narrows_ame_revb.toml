@@ -75,8 +75,8 @@ reason = "request and acknowledge of the register bridge's four-phase handshake,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["fetch_rsp_ready"]
-reason = "core-ready flag into its two-stage synchronizer in the fabric domain; synthesis merges the flag with the equal fetch_rsp_ready register"
+from = ["u_core.u_fetch.fetch_rsp_ready"]
+reason = "core-ready flag into its two-stage synchronizer in the fabric domain; synthesis merges the flag (u_registers.core_ready) with the equal register u_core.u_fetch.fetch_rsp_ready"
 
 [[crossing]]
 scheme = "reset"
@@ -91,5 +91,5 @@ reason = "request fields, held from before the request rises until the acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["bus_read_data", "u_register_bridge.response_error"]
+from = ["u_register_bridge.response_data", "u_register_bridge.response_error"]
 reason = "response, held while the acknowledge is high, and loaded into the AHB slave's registers when the synchronized acknowledge rises"
