@@ -272,11 +272,19 @@ module ame_memory_arbiter (
     end
   end
 
+  // Load the register address and data while the access waits, as on the
+  // coefficient port. The port stays deselected until the grant, and the
+  // grant logic stays off the 41 enables beside each macro, a wire of about
+  // 1,000 um from the bridge (run a21: -1.21 ns into context2_din0).
+  logic [2:0] context_register_load;
+
+  assign context_register_load = context_waiting ? context_register_select : 3'b000;
+
   always_ff @(posedge clk) begin
     if (context_access[1]) begin
       context1_addr0 <= context_engine_address;
       context1_din0  <= context1_engine_data;
-    end else if (context_register_grant[1]) begin
+    end else if (context_register_load[1]) begin
       context1_addr0 <= context_register_address;
       context1_din0  <= mem_write_data;
     end
@@ -284,7 +292,7 @@ module ame_memory_arbiter (
     if (context_access[2]) begin
       context2_addr0 <= context_engine_address;
       context2_din0  <= context2_engine_data;
-    end else if (context_register_grant[2]) begin
+    end else if (context_register_load[2]) begin
       context2_addr0 <= context_register_address;
       context2_din0  <= mem_write_data;
     end
