@@ -52,15 +52,21 @@ if {$step eq "global"} {
     puts "After global routing"
     report_corners $build_dir/route/reports/global.rpt
 
-    # Repair again with the global routes' parasitics, routing each change incrementally, so that
-    # buffers and sizes follow the routed paths and not the placement's straight lines
+    # Repair again with the global routes' parasitics, so that buffers and sizes follow the routed
+    # paths and not the placement's straight lines, and route each legalization incrementally
+    # Repair inside one incremental window had not ended after 45 minutes in run a20, because every
+    # change rerouted its nets at once; the resizer estimates changed nets itself between windows.
     if {[env_or ROUTE_REPAIR 1]} {
         set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* */*dlx* */*dlr* */*edfx* */*sedf* */*fill* */*tap* */*decap*}]
         set start [clock seconds]
-        global_route -start_incremental
         repair_design
+        global_route -start_incremental
+        detailed_placement -max_displacement {1500 400}
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
         repair_timing -setup -max_iterations 1000 -verbose
         repair_timing -hold -hold_margin 0.05 -verbose
+        global_route -start_incremental
         detailed_placement -max_displacement {1500 400}
         global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route/reports/congestion_repair.rpt
         puts [format "Repair on the global routes took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
