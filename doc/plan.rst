@@ -591,11 +591,60 @@ Channel widths come from the cell area after repair, with each outer column's
 row channels and edge strip counted in its cluster's region, and from the
 nets across every cut, the data edges included. No region should exceed about
 60% after repair, and no cut should need more than about half of its met3
-tracks. The first estimate for revision A is a voice channel of about 455 um,
-a mix channel of about 115 um and edge strips of about 11 um beside the
+tracks. The first estimate for revision A was a voice channel of about 455
+um, a mix channel of about 115 um and edge strips of about 11 um beside the
 halos, with horizontal channels of about 110 um (south band), 110 um above
 the south row, 130 um above the middle row and 20 um above the north row.
-These give about 56% in the voice region and 48% in the mix region.
+
+``make budget`` gives the cluster budget of both revisions from the
+netlist, with the growth by repair that run a15 measured (1.30), and the nets
+across every cut (run record a19 to a23). At the first estimate the voice
+cluster was at 51% and the mix cluster at 46%, and 185 nets crossed the
+center column on 630 met3 tracks (29%). The global route of run a20 then
+overflowed by 571, most of it beside the west edge of ``u_coeff``, whose
+port 0 control pins face the west strip, and in the corner where the data
+edges of ``u_coeff`` and ``u_context1`` turn into the voice channel. The
+floorplan therefore widens the west strip by 24 um, taken from the voice
+channel, and takes 10 um from the south band for the channel above the middle
+row:
+
+.. list-table:: Channels of revision A and revision B, between the halos (um)
+   :header-rows: 1
+
+   * - Channel
+     - Revision A
+     - Revision B
+   * - West strip
+     - 32
+     - 32
+   * - Voice channel
+     - 434
+     - 434
+   * - Mix channel
+     - 112
+     - 112
+   * - East strip
+     - 14, no rows
+     - 14, no rows
+   * - South band
+     - 96
+     - 74
+   * - Above the south row
+     - 107
+     - 75
+   * - Above the middle row
+     - 143
+     - 121
+   * - North strip
+     - 22
+     - 13
+
+Rows are kept off the east strip, which is under the 14 um that a row needs
+for a tap, and off the center column's row channels but for one row
+along each macro edge. Every row and column edge is moved to the nearest row
+or site that puts the macro edges near the outer side of the global router's
+6.9 um cells (run record a11), so the figures differ from the estimate by up
+to a few microns.
 
 Utilization is the area of every standard cell except fill and decap over
 the free area, which is the core less the macros and a 10 um halo around each
@@ -641,8 +690,13 @@ AHB-Lite (90), sample fetch request (26), sample fetch data (40) and mix
 output (98). The hand-off file ``flow/south_pin_order.txt`` lists them, and
 the floorplan script places them from it. The west edge carries the clocks,
 resets and scan ports (18), and the east edge ``frame_strobe`` and ``irq``.
-The north edge has no pins. Every port has its register within about 150 um
-of its pin.
+The north edge has no pins. The AHB-Lite pins stand at 5.06 um pitch under
+the command list, the fetch pins at 5.06 um and 4.14 um under the voice
+channel, and the mix output pins at 2.3 um around the mix channel. The west
+and east pins stand beside the south band, at 3.4 um pitch between 23 and 81
+um from the south edge, where both revisions have the band, so revision B
+keeps them at revision A's coordinates. Every port has its register within
+about 150 um of its pin.
 
 Power and clock distribution
 ----------------------------
