@@ -223,7 +223,7 @@ $(HANDOFF_FAST): $(HANDOFF_COMMON)
 SCAN_DB ?= $(ROUTED_DB)
 TARGETS_DB ?= $(ROUTED_DB)
 
-.PHONY: scan-sim xcheck check-targets
+.PHONY: scan-sim xcheck check-targets check-detours
 
 scan-sim: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
@@ -233,6 +233,10 @@ xcheck: $(NETLIST)
 
 check-targets: $(TARGETS_DB) $(VIEWS)
 	CHECK_DB=$(TARGETS_DB) timeout 900 $(OPENROAD_RUN) scripts/check_targets.tcl
+
+# No net between two buffers may have its pins on opposite sides of a macro
+check-detours: $(TARGETS_DB)
+	CHECK_DB=$(TARGETS_DB) timeout 900 $(OPENROAD_RUN) scripts/check_detours.tcl
 
 # Outline figures at RTL freeze from the routed cell area: 42% at 1.6 to 1, and revision B's strip
 outline: $(LAYOUT_DB)
@@ -251,7 +255,7 @@ SIGNOFF_LAYOUT := $(if $(filter eco,$(LAYOUT)),eco/eco,route/routed)
 signoff: $(GDS) $(LAYOUT_DB)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) scan-sim xcheck check-targets SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
+	$(MAKE) scan-sim xcheck check-targets check-detours SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status
 

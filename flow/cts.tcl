@@ -146,7 +146,9 @@ source flow/hold.tcl
 repair_hold_in_both_modes -out $build_dir/cts/hold
 puts [format "Hold repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
-# Legalize the repair
+# Move buffers whose nets jump a macro beside it, then legalize the repair
+source flow/detours.tcl
+move_jumping_buffers
 detailed_placement -max_displacement {1500 400}
 optimize_mirroring
 check_placement -verbose

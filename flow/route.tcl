@@ -60,12 +60,15 @@ if {$step eq "global"} {
         set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* */*dlx* */*dlr* */*edfx* */*sedf* */*fill* */*tap* */*decap*}]
         set start [clock seconds]
         repair_design
+        source flow/detours.tcl
+        move_jumping_buffers
         global_route -start_incremental
         detailed_placement -max_displacement {1500 400}
         global_route -end_incremental -allow_congestion
         estimate_parasitics -global_routing
         repair_timing -setup -max_iterations 1000 -verbose
         repair_timing -hold -hold_margin 0.05 -verbose
+        move_jumping_buffers
         global_route -start_incremental
         detailed_placement -max_displacement {1500 400}
         global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route/reports/congestion_repair.rpt
