@@ -417,10 +417,29 @@ module ame_sequencer (
   end
 
   // Words 10 to 15 go to context macro 1 from store cycle 2, words 16 to 23 to macro 2
-  assign store_low_word       = {1'b0, store_count - 3'd2};
-  assign store_high_word      = 4'd6 + {1'b0, store_count};
-  assign context1_engine_data = voice_state[store_low_word * 32 +: 32];
-  assign context2_engine_data = voice_state[store_high_word * 32 +: 32];
+  assign store_low_word  = {1'b0, store_count - 3'd2};
+  assign store_high_word = 4'd6 + {1'b0, store_count};
+
+  // Select each store word a cycle ahead into a register beside the voice state, so that the path to
+  // the write data registers at the macros, about 1,000 um away, is wire only (run a23: -0.96 ns from
+  // store_count through the word multiplexer into context2_din0)
+  logic [2:0]  store_count_next;
+  logic [31:0] store_data1;
+  logic [31:0] store_data2;
+
+  assign store_count_next = store_go ? 3'd0 : store_count + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if ((store_go || store_active) && store_count_next >= 3'd2) begin
+      store_data1 <= voice_state[({1'b0, store_count_next} - 4'd2) * 32 +: 32];
+    end
+    if (store_go || store_active) begin
+      store_data2 <= voice_state[(4'd6 + {1'b0, store_count_next}) * 32 +: 32];
+    end
+  end
+
+  assign context1_engine_data = store_data1;
+  assign context2_engine_data = store_data2;
 
   // Capture the pitch step, preset and source position
   always_ff @(posedge clk) begin
