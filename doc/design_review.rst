@@ -230,8 +230,10 @@ section Runs).
        column's row channels and edge strip counted in its cluster: about
        455 um for the voice channel and 115 um for the mix channel, about 56%
        and 48% in revision A.
-     - Region budget of both revisions before the first placement; region
-       utilization after repair in each placement record
+     - ``make budget`` for both revisions before the first placement, and
+       cluster utilization after repair in each placement (run record "Runs
+       a19 to a23": 51.4% and 46.1% budgeted in revision A, 56.3% and 54.2%
+       in revision B; 47.5% placed in run a22)
    * - R17
      - The center row channels, kept for the crossing, already carry the
        data edges of ``u_context2``, ``u_mix_bank3`` and ``u_mix_bank0`` (64
@@ -249,7 +251,9 @@ section Runs).
      - ``context_writes`` (send gains of the current, prefetched and idle
        voices, written and read); the gain loader's and send units'
        assertions in every run; net count at every cut of the center column
-       and global route of both revisions
+       (185 of 630 met3 tracks in revision A, 185 of 502 in revision B) and
+       the global routes of runs a20 to a23 (571 overflow in run a20, from
+       18,889 in run a15). Revision B's global route is still to be judged.
    * - R18
      - Each outer column's north row channel carries two data edges (96 to 99
        nets), 73 to 75% of its met3 tracks in revision B, and taking the whole
