@@ -9,7 +9,7 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # Liberty files of the corners
-set corner_libraries {slow ss_100C_1v60 fast ff_n40C_1v95}
+set corner_libraries {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 
 # Read the given corners, each with the macros' one typical view; a single corner is read unnamed
 proc read_corners {corners} {
