@@ -197,27 +197,52 @@ $(GDS): $(LAYOUT_STAMP) $(LAYOUT_DEF) flow/gds.py $(VIEWS)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DEF) $@
 
-# Hand-off views: abstract, netlists, constraints and parasitics in one session, then each corner's
-# timing model in a session of its own
+# Hand-off views of the layout: a copy of the GDS, the abstract, the netlists and the south pin order
+# from one session, each corner's parasitics and timing model from a session of its own, and each
+# mode's constraints, which are read against the slow corner's parasitics as sign-off reads them
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_COMMON := $(foreach view,lef v sdc spef,$(HANDOFF_DIR)/$(DESIGN).$(view))
-HANDOFF_SLOW := $(HANDOFF_DIR)/$(DESIGN)__ss_100C_1v60.lib
-HANDOFF_FAST := $(HANDOFF_DIR)/$(DESIGN)__ff_n40C_1v95.lib
+HANDOFF_STEM := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LAYOUT := $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_power.v $(HANDOFF_STEM)_south_pins.csv
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)__$(corner).spef $(HANDOFF_STEM)__$(corner).lib)
+HANDOFF_MODES := $(HANDOFF_STEM)__func.sdc $(HANDOFF_STEM)__shift.sdc
+HANDOFF_INPUTS := $(LAYOUT_STAMP) $(LAYOUT_DB) flow/views.tcl flow/common.tcl $(SDC_FILES) $(VIEWS)
 VIEWS_RUN = VIEWS_DB=$(LAYOUT_DB) $(OPENROAD_RUN)
 
-handoff: $(HANDOFF_COMMON) $(HANDOFF_SLOW) $(HANDOFF_FAST)
+handoff: $(HANDOFF_STEM).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_MODES)
+	@ls -l $^
 
-$(HANDOFF_COMMON) &: $(LAYOUT_STAMP) $(LAYOUT_DB) flow/views.tcl flow/common.tcl $(SDC_FILES)
+$(HANDOFF_STEM).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(HANDOFF_INPUTS)
 	@mkdir -p $(HANDOFF_DIR)
 	VIEW_STEP=common $(VIEWS_RUN) -log $(HANDOFF_DIR)/common.log flow/views.tcl
 
-$(HANDOFF_SLOW): $(HANDOFF_COMMON)
+$(HANDOFF_STEM)__ss_100C_1v60.spef $(HANDOFF_STEM)__ss_100C_1v60.lib &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
 	VIEW_STEP=slow $(VIEWS_RUN) -log $(HANDOFF_DIR)/slow.log flow/views.tcl
 
-$(HANDOFF_FAST): $(HANDOFF_COMMON)
+$(HANDOFF_STEM)__tt_025C_1v80.spef $(HANDOFF_STEM)__tt_025C_1v80.lib &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_STEP=typical $(VIEWS_RUN) -log $(HANDOFF_DIR)/typical.log flow/views.tcl
+
+$(HANDOFF_STEM)__ff_n40C_1v95.spef $(HANDOFF_STEM)__ff_n40C_1v95.lib &: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)
 	VIEW_STEP=fast $(VIEWS_RUN) -log $(HANDOFF_DIR)/fast.log flow/views.tcl
 
-.PHONY: cts route-global route eco gds handoff
+$(HANDOFF_STEM)__%.sdc: $(HANDOFF_STEM)__ss_100C_1v60.spef $(HANDOFF_INPUTS)
+	VIEW_STEP=$* $(VIEWS_RUN) -log $(HANDOFF_DIR)/$*.log flow/views.tcl
+
+# Each timing model must load in OpenSTA and name every signal pin of the abstract
+STA ?= sta
+
+check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_TIMING)
+	CHECK_LEF=$(HANDOFF_STEM).lef CHECK_CELL=$(DESIGN) CHECK_LIBS="$(filter %.lib,$(HANDOFF_TIMING))" \
+		$(STA) -no_init -exit scripts/check_liberty.tcl
+
+.PHONY: cts route-global route eco gds handoff check-handoff
 
 # Own checks beside the sign-off command: scan shift, unknowns after reset, utilization, pins and clock trees
 SCAN_DB ?= $(ROUTED_DB)
