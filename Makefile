@@ -242,7 +242,31 @@ check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_TIMING)
 	CHECK_LEF=$(HANDOFF_STEM).lef CHECK_CELL=$(DESIGN) CHECK_LIBS="$(filter %.lib,$(HANDOFF_TIMING))" \
 		$(STA) -no_init -exit scripts/check_liberty.tcl
 
-.PHONY: cts route-global route eco gds handoff check-handoff
+# Pin tables of the integration notes, from DEFs of both revisions' floorplans and power grids
+PIN_DIR := build/pins
+PIN_DEFS := $(PIN_DIR)/rev_a_floorplan.def $(PIN_DIR)/rev_b_floorplan.def $(PIN_DIR)/rev_a_pdn.def $(PIN_DIR)/rev_b_pdn.def
+
+$(PIN_DIR)/%_floorplan.def: build/%/floorplan/floorplan.odb scripts/write_def.tcl
+	@mkdir -p $(@D)
+	DEF_DB=$< DEF_OUT=$@ $(OPENROAD_RUN) scripts/write_def.tcl
+
+$(PIN_DIR)/%_pdn.def: build/%/pdn/pdn.odb scripts/write_def.tcl
+	@mkdir -p $(@D)
+	DEF_DB=$< DEF_OUT=$@ $(OPENROAD_RUN) scripts/write_def.tcl
+
+pin-defs:
+	$(MAKE) pdn REVISION=A
+	$(MAKE) pdn REVISION=B
+	$(MAKE) $(PIN_DEFS)
+	$(PYTHON_EXE) scripts/compare_pins.py $(PIN_DIR)/rev_a_floorplan.def $(PIN_DIR)/rev_b_floorplan.def
+
+pin-tables: pin-defs
+	$(PYTHON_EXE) scripts/pin_tables.py $(PIN_DEFS) doc/integration.rst
+
+check-pin-tables: pin-defs
+	$(PYTHON_EXE) scripts/pin_tables.py --check $(PIN_DEFS) doc/integration.rst
+
+.PHONY: cts route-global route eco gds handoff check-handoff pin-defs pin-tables check-pin-tables
 
 # Own checks beside the sign-off command: scan shift, unknowns after reset, utilization, pins and clock trees
 SCAN_DB ?= $(ROUTED_DB)
