@@ -86,5 +86,21 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing model of this corner
-write_timing_model -library_name ${design}_$library -cell_name $design $folder/${design}__$library.lib
+set model_file $folder/${design}__$library.lib
+write_timing_model -library_name ${design}_$library -cell_name $design $model_file
+
+# Give the model the outline's area
+# write_timing_model gives the sum of the cells' areas and leaves out the attribute's semicolon.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set model [open $model_file]
+set text [read $model]
+close $model
+if {![regsub {\n(\s*)area : [0-9.]+ *;?\s*\n} $text [format "\n\\1area : %.3f;\n" $outline_area] text]} {
+    error "$model_file has no area attribute"
+}
+set model [open $model_file w]
+puts -nonewline $model $text
+close $model
 puts "Wrote the $step corner's parasitics and timing model of $views_db to $folder"
