@@ -331,3 +331,33 @@ defines it.
      -
      - 58,595
      - ``a15.rst``
+   * - a19
+     - global route, floorplan by data flow, netlist of a15
+     - -1.89
+     - -180
+     - 0.162 (slow)
+     - 2,435
+     - not routed
+     - 39.1% after placement
+     - 58,595
+     - ``a19_a23.rst``
+   * - a20
+     - global route, gain loader and narrow crossing
+     - -1.03
+     - -225
+     - -0.314 (slow)
+     - 571
+     - not routed
+     - 39.6% after placement
+     - 59,393
+     - ``a19_a23.rst``
+   * - a21
+     - detailed placement, synthesis buffers removed, setup repair
+     - -1.21
+     - -6.1
+     - 0.441 (slow)
+     -
+     - not routed
+     - 39.7% after placement
+     - 59,393
+     - ``a19_a23.rst``
