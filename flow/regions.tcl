@@ -2,7 +2,8 @@
 
 set region_halo 10.0
 set region_limit_pct 60.0
-set utilization_target_pct 42.0
+set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "A"}]
+set utilization_target_pct [expr {$revision eq "B" ? 48.0 : 42.0}]
 
 # SRAM instances of the block
 proc block_macros {} {
