@@ -280,8 +280,13 @@ module ame_memory_arbiter (
 
   assign context_register_load = context_waiting ? context_register_select : 3'b000;
 
+  // Take the engine's address and data on every cycle that the engine holds
+  // the port, not only on its accesses, so that the late store mask stays off
+  // the enables too (run a24: -1.17 ns from store_count through the mask).
+  // The port is selected only on an access, and no register access is
+  // granted while the engine holds it.
   always_ff @(posedge clk) begin
-    if (context_access[1]) begin
+    if (context_hold[1]) begin
       context1_addr0 <= context_engine_address;
       context1_din0  <= context1_engine_data;
     end else if (context_register_load[1]) begin
@@ -289,7 +294,7 @@ module ame_memory_arbiter (
       context1_din0  <= mem_write_data;
     end
 
-    if (context_access[2]) begin
+    if (context_hold[2]) begin
       context2_addr0 <= context_engine_address;
       context2_din0  <= context2_engine_data;
     end else if (context_register_load[2]) begin
