@@ -15,7 +15,7 @@ set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
 source flow/regions.tcl
 set_routing_layers -signal met1-met4 -clock [env_or CLOCK_LAYERS met3-met4]
-foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.25 0.2 0.1 0.1}] {
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.15 0.15 0.1 0.1}] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -22,8 +22,10 @@ set_routing_layers -signal met1-met4 -clock [env_or CLOCK_LAYERS met3-met4]
 
 # Reserve part of the lower layers' tracks for the detailed router's pin access
 # A reserve of 0.45 and 0.35 on met1 and met2 left 42,212 of overflow in the channels, and 0.25
-# and 0.2 left 18,889 (run record a15). These values apply here only, so that the placer never saw them.
-foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.25 0.2 0.1 0.1}] {
+# and 0.2 left 18,889 (run record a15). On the floorplan by data flow 0.25 and 0.2 left 702 and 0.15
+# and 0.15 left 221, while 50 congestion iterations instead of 15 left 776 (run a22, record a19 to
+# a23). These values apply here only, so that the placer never saw them.
+foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.15 0.15 0.1 0.1}] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
