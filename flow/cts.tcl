@@ -148,8 +148,7 @@ puts [format "Hold repair took %.1f min" [expr {([clock seconds] - $start) / 60.
 
 # Move buffers whose nets jump a macro beside it, then legalize the repair
 source flow/detours.tcl
-move_jumping_buffers
-detailed_placement -max_displacement {1500 400}
+legalize_without_jumps
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -109,3 +109,16 @@ proc move_jumping_buffers {} {
     puts "Moved $moved buffers beside the macros that their nets jumped"
     return $moved
 }
+
+# Move and legalize until no buffer pair jumps a macro, three rounds at most, since legalization can
+# put a moved buffer back across its macro
+proc legalize_without_jumps {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set moved [move_jumping_buffers]
+        detailed_placement -max_displacement {1500 400}
+        if {!$moved} break
+    }
+    set left [llength [find_jumps]]
+    puts "After legalization $left buffer-to-buffer nets jump a macro"
+    return $left
+}

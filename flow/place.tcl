@@ -73,13 +73,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -max_iterations 1000
 
-# Move buffers whose nets jump a macro beside it, where their wires will run
+# Move buffers whose nets jump a macro beside it, where their wires will run, and legalize, reaching
+# far enough to take cells out of the center column's blocked row channels, where global placement
+# and wire buffers leave some (136 cells failed at the default reach in run a19)
 source flow/detours.tcl
-move_jumping_buffers
-
-# Legalize, reaching far enough to take cells out of the center column's blocked row channels, where
-# global placement and wire buffers leave some (136 cells failed at the default reach in run a19)
-detailed_placement -max_displacement {1500 400}
+legalize_without_jumps
 optimize_mirroring
 check_placement -verbose
 check_supplies
