@@ -191,6 +191,18 @@ foreach lower [lrange $center_boxes 0 1] upper [lrange $center_boxes 1 2] {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
+# Keep the west column's row channels at most 40% full in global placement, so that the voice logic
+# stays in the voice channel and these channels keep their tracks for the data edges of u_coeff and
+# u_context1 that turn into it. The placer had filled them to 52% in revision A and 69% in revision
+# B, where the global route overflowed (runs a22 and b01).
+set west_boxes [lmap wrapper {u_command_list u_coeff u_context1} {macro_box $wrapper}]
+set west_left [expr {[lindex [lindex $west_boxes 1] 0] - $macro_halo}]
+set west_right [expr {[lindex [lindex $west_boxes 1] 2] + $macro_halo}]
+foreach lower [lrange $west_boxes 0 1] upper [lrange $west_boxes 1 2] {
+    create_blockage -region [list $west_left [expr {[lindex $lower 3] + $macro_halo}] $west_right \
+        [expr {[lindex $upper 1] - $macro_halo}]] -max_density 40
+}
+
 # Cut the rows under the center blockages too, which cut_rows leaves whole
 set cut_count 0
 foreach row [$block getRows] {
