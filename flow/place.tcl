@@ -51,6 +51,14 @@ if {$step eq "global"} {
 
     global_placement {*}$placer_args
 
+    # Drop the partial blockages over the west row channels, which bind the global placer only;
+    # legalization counts the taps under them as out of their rows (2,124 in run b02)
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+
     # Stitch the scan chains by placement and drive the scan enables
     stitch_scan_chains
     connect_scan_enable

@@ -9,133 +9,104 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A after detailed routing (run a15, first pass of the router)](doc/routed.png)
+![Revision A after placement on the floorplan by data flow: voice cluster west, mix cluster east (run a24, placement density)](doc/placed_density.png)
 
 ## Status
 
-The design is **not signed off**. Revision A has been taken through every
-stage once: placement, clock trees with timing repair, global routing, a
-first pass of detailed routing, the GDS and a whole `signoff run` in both
-modes at every corner (run a15). That layout is far from clean: its global
-route overflows and its detailed route has 119,400 markers, because the
-channels between the nine macros carry more wire than they have tracks.
-Revision B has not been started.
+The design is **not signed off**, and this version has no routed layout.
+Revision A was taken through every stage once on the first floorplan (run
+a15, signed off with `SIGNOFF OPEN` at commit 2628a6a), but that floorplan
+could not be routed. The floorplan is now split by data flow into a west
+voice cluster and an east mix cluster, and the RTL narrows the crossing of
+the center macro column to 73 nets (design review finding R17). Layouts of
+the new floorplan have been built through global routing (runs a19 to a26,
+run record "Runs a19 to a23"), and revision B's through global routing (runs
+b01 and b02). Neither revision has been detail-routed or signed off on it.
 
-**RTL freeze.** The RTL was frozen at commit bb65da9, unchanged since run
-a11 and built in runs a11 to a18. From then on an RTL change needs a reason
-from a report, a review or a failing test. One such change has been made
-since, for finding R17 of the design review: a gain loader in the mix
-cluster owns `u_context0` and the send gains, so that 73 nets cross the
-center column (Narrows-AME plan, section Floorplan). Synthesis gives 59,393
-cells with it, against 58,595 before, and no layout has been built from it
-yet. Freeze figures, from the routed layout of run a15 (`make outline`):
+**RTL changes after freeze.** Each has a reason from the review or from a
+timing report, and each keeps the nine bench runs, coverage and the
+throughput goals passing:
 
-| Quantity | Value |
-|---|---|
-| Standard-cell area (every cell but fill and decap) | 795,417 um2 |
-| Free area of the current outline (core less macros and halos) | 1,651,068 um2 (48.2% utilization) |
-| Outline at 42% and 1.6 to 1 | 2,722 x 1,701.25 um (4,630,803 um2), now a goal on `die_area_um2` |
-| Revision B | north strip of 87.6 um, outline 2,722 x 1,613.65 um |
+| Commit | Change | Reason |
+|---|---|---|
+| 6bbf19e and others | Gain loader for `u_context0` in the mix cluster, register link of two-bit beats, the send units' own sample tags | Review finding R17 (crossing of the center column) |
+| d32eab9 | Context ports load the register address and data while the access waits | Run a21: -1.21 ns into `context2_din0` |
+| ee04165 | Context store words selected a cycle ahead | Run a23: -0.96 ns into `context2_din0` |
+| 0b29c2e | Context ports follow the engine while it holds the port | Run a24: -1.17 ns through the store mask |
 
-The routed layout still has the earlier outline (2,650 x 1,656.25 um), so
-the outline goal is open until the next layout.
-
-The bench, coverage and mutant figures come from `.ci/run` on a clean clone
-of commit d7bc677. The layout of run a15 was built with the placement and
-clock-tree stages of commit b777eb7 and the routing stage of commit 811d291
-(`ROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0`), on the netlist that synthesis gives
-at this version. Its GDS and the whole sign-off run with the own checks come
-from `make signoff SIGNOFF_ARGS=--record` at commit 2628a6a (run record "Whole
-sign-off run of run a15"). That run ended `SIGNOFF FAIL`, because its
-layout misses had no pending rows yet. Repeated with the pending list of
-commit d7bc677, it ends `SIGNOFF OPEN`: 21 checks pass and every miss is on
-the list. Each figure names its run in `runs/`.
+Synthesis gives 59,734 cells, against 48,722 at trial synthesis with five
+multipliers (the size that the records compare against; the plan's 38,000
+was an estimate).
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`) and the integration notes.
-- The full RTL at five multipliers, the bit-exact reference model and the
-  self-checking testbench: all nine runs pass from zero, all-ones and random
-  start states, with line and branch coverage above 90% and the mutant bars
-  met.
-- Synthesis, floorplan, power grid, scan replacement and stitching (six
-  chains), placement, clock trees with timing repair at the slow and fast
-  corners, global and detailed routing, fill and the GDS stream.
-- The scan enable's tree, which repair now buffers (flow constraints with
-  `scan_en` free), and hold repair on the scan paths.
-- The project's own checks: scan shift simulation through every chain,
-  four-state simulation after reset, and the utilization, pin and
-  clock-tree target check (each shown to fail on a bad input), run by
-  `make signoff` after the sign-off command.
+- The specification, the review table (R1 to R22), the integration notes
+  for both revisions, the RTL, the reference model and the self-checking
+  testbench: all nine runs pass, coverage and the mutant bars are met, and
+  the throughput goals pass (`bench_pass_cycles` 49,264 against 52,384,
+  `bench_four_pass_frame_cycles` 199,879 against 218,666).
+- Mutant survivor 93 is proved equivalent by `make formal` (k-induction),
+  with every assumption checked by an assertion in every bench run.
+- Flip-flops keep their registers' names, so the `rtl` check finds no
+  differing or unmatched register (global-placement database).
+- Shift mode has its own exceptions for the resets and crossings, and hold
+  is repaired in both modes at the slow, typical and fast corners.
+- Floorplan by data flow for both revisions, with `make budget`, pins in the
+  hub's order beside their logic and identical in both revisions
+  (`scripts/compare_pins.py`), hard blockages over the center row channels,
+  and buffers moved off macro jumps (`make check-detours`).
+- Each revision builds into its own folder (`REVISION=A` or `B`), with its
+  own sign-off configuration. `make handoff` writes the GDS, LEF, Liberty and
+  SPEF for each corner, the netlist, the SDC for each mode and the south pin
+  order (exercised on run a15's layout).
 
 Open (each in `signoff/pending` with its figure):
 
-- Routing: the global route overflows (18,889 in run a15 with a reserve of
-  0.25 and 0.2 on met1 and met2, 12,174 on a 42% outline in run a18). The
-  rest lies over the macros and in the channel above `u_coeff`, on nets that
-  must detour round a macro through channels that are already full. The
-  detailed route of run a15 (first pass only) has 119,400 markers, and
-  sign-off's routing check fails on 18 rule kinds.
-  The kit's DRC deck fails 21 rules (mostly metal spacing), and LVS finds
-  1,983 shorts and 52,303 wires touching the SRAMs' inner met1, all on the
-  same first-pass route.
-- Antenna: 907 nets, because run a15 had no antenna repair; a repair round
-  restarted the router over the whole block and was stopped for time.
-- Timing on the routed layout: `func` setup -3.93 ns and hold -0.71 ns at
-  the slow corner, 5,284 slew misses, port registers up to 1.11 ns from the
-  mean clock arrival, and clock-pin slew of 489 ps at typical. Placed timing
-  misses its goal of -0.61 ns (-2.98 ns); after the tree and repair it is
-  -0.19 ns with estimated wires. The `core_clk` skew is 1.31 ns after the
-  tree against the plan's 0.6 ns.
-- Shift mode: removal and hold misses on the raw resets, the bridge's
-  synchronizers and the AHB write data, because `shift.sdc` lacks the
-  functional mode's exceptions for resets and crossings and the flow repairs
-  hold in functional mode only.
-- The `rtl` check: 2,824 registers differ, because synthesis names flip-flops
-  after a parent's net. The fix (rename before the purge) is shown on a
-  netlist-only database and set aside until the constraints name the renamed
-  registers.
-- Utilization 45.9% after placement and 48.2% with the trees, against 42%;
-  the frozen outline is for the next layout.
-- The locked throughput goals, written for seven multipliers. Trial
-  synthesis set `MULTIPLIERS` to 5, the value nearest the planned 38,000
-  cells, and the project's own goals for five multipliers stand in.
+- Global routing of revision A still overflows where the west column's
+  data edges and row channels turn into the voice channel and beside the
+  port 0 control pins of `u_coeff` (RESULT_A). Revision B overflows far more
+  (RESULT_B), because its west row channels fill up.
+- Clock trees miss the plan's budgets: `core_clk` skew RESULT_SKEW against
+  0.6 ns.
+- Placed setup misses its goal of -0.61 ns (RESULT_PLACED).
+- No detailed route, antenna repair, DRC, LVS, extracted timing, ECO or
+  sign-off run exists on the new floorplan. The misses that run a15's layout
+  showed on the first floorplan stay listed until a layout of the new one is
+  signed off.
+- The met5 supply straps stop at the core, about 10 um inside the west and
+  east edges, and the abstract blocks met5 over the whole outline; the chip's
+  grid may need the straps taken to the edge (Narrows-AME integration notes).
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-| Target | Goal | Measured | Run |
-|---|---|---|---|
-| Cells (size figure) | 38,000 planned, 76,000 ceiling | 58,595 (54% over the plan) | a15 |
-| MULTIPLIERS | 5 to 7 | 5 | trial synthesis |
-| 64-voice pass | 36,000 cycles (locked, for 7) / 52,384 at 5 | 49,264 cycles | bench `workload` |
-| Frame of five passes | 218,666 cycles (locked, for 7) | 249,913 cycles | bench `workload` |
-| Frame of four passes (five multipliers) | 218,666 cycles | 199,863 cycles | bench `workload` |
-| Bench runs | all pass | 9 of 9, also from random and all-ones starts at gate level | CI, sign-off a15 |
-| Line and branch coverage | 90% | passes | CI |
-| Mutants | 26 of 30, 14 of 20 | passes | CI |
-| core_clk setup after placement | WNS at least -0.61 ns | -2.98 ns (TNS -612 ns) | a15 |
-| core_clk setup after clock trees | 0 ns | -0.19 ns slow, hold 0.016 ns fast | a15 CTS |
-| core_clk setup after global route | 0 ns | -2.51 ns, hold -0.408 ns slow | a15 g1 |
-| Setup, hold on the routed layout (sign-off) | 0 ns | -3.93 ns, -0.71 ns (func, slow) | sign-off a15 |
-| Slew and capacitance (sign-off) | none over | 5,284 and 43 pins (slow) | sign-off a15 |
-| Utilization, revision A | 42% | 45.9% after placement, 48.2% routed | a15 |
-| Highest region | about 60% | 59.9% | a15 |
-| Global-route overflow | none | 18,889 | a15 g1 |
-| Detailed-route markers | none | 119,400 (first pass only) | a15 DRT |
-| Antenna | none | 907 nets (not repaired) | sign-off a15 |
-| DRC (kit deck), LVS | clean | 21 deck rules fail; LVS 1,983 shorts | sign-off a15 |
-| Static drop, each rail, SRAMs at 6 mW | 3% | passes | sign-off a15 |
-| Clock skew, core_clk, slow corner | 0.6 ns | 1.31 ns after the tree, 2.09 ns routed | a15 |
-| Port registers from the mean clock arrival | 0.5 ns | 1.11 ns (slow) | sign-off a15 |
-| Scan chains | 6, equal length | 6 of 1,418 or 1,419 flip-flops | a15 |
-| Outline | 42% at 1.6:1, long edge south | 2,650 x 1,656.25 um routed; 2,722 x 1,701.25 um frozen | a15, freeze |
+Each figure names its run (run record in `runs/`) and the commit whose flow
+built it. The bench figures come from `.ci/run` on a clean clone.
 
-The congestion map of run a15's global route is `doc/a15_congestion.svg`
-(run a13's is `doc/a13_congestion.svg`), the routed layout `doc/routed.png`
-and the placement density `doc/placed_density.png` (run a13).
+| Target | Goal | Measured | Run, commit |
+|---|---|---|---|
+| Cells (size figure) | 48,722 at trial synthesis, 76,000 ceiling | 59,734 | synthesis, 0b29c2e |
+| 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, 0b29c2e |
+| Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, 0b29c2e |
+| Bench, coverage, mutants | pass | pass | CI |
+| core_clk setup after placement | WNS at least -0.61 ns | RESULT_PLACED | RUN_PLACED |
+| core_clk setup after clock trees | 0 ns | -0.38 ns (3 endpoints), hold 0.297 / 0.017 ns (slow / fast) | a24, ee04165 |
+| Utilization, revision A | 42% within a point | 40.0% after placement | a24, ee04165 |
+| Highest cluster | about 60% | 47.7% (voice) | a24, ee04165 |
+| Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
+| Global-route overflow, revision A | none | RESULT_A | RUN_A |
+| Global-route overflow, revision B | none | RESULT_B | RUN_B |
+| Clock skew, core_clk, slow corner | 0.6 ns | RESULT_SKEW | RUN_SKEW |
+| Buffer nets across a macro | none | RESULT_JUMPS | RUN_JUMPS |
+| Pins of revision A and B | identical | 274 identical | floorplans, bd7691d |
+| Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um | floorplan |
+| Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
+| Detailed route, DRC, LVS, antenna, extracted timing | clean | not run on the new floorplan (run a15: 119,400 markers, 21 DRC rules, 1,983 shorts) | a15 |
+
+The layout picture of revision B's placement is `doc/placed_density_revb.png`
+(run b01). The congestion maps and pictures of the first floorplan are
+`doc/a15_congestion.svg` and `doc/routed.png` (run a15).
 
 ## Using the repository
 
