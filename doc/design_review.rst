@@ -232,7 +232,7 @@ section Runs).
        and 48% in revision A.
      - ``make budget`` for both revisions before the first placement, and
        cluster utilization after repair in each placement (run record "Runs
-       a19 to a23": 51.4% and 46.1% budgeted in revision A, 56.3% and 54.2%
+       a19 to a26 and b01, b02": 51.4% and 46.1% budgeted in revision A, 56.3% and 54.2%
        in revision B; 47.5% placed in run a22)
    * - R17
      - The center row channels, kept for the crossing, already carry the
@@ -252,7 +252,7 @@ section Runs).
        voices, written and read); the gain loader's and send units'
        assertions in every run; net count at every cut of the center column
        (185 of 630 met3 tracks in revision A, 185 of 502 in revision B) and
-       the global routes of runs a20 to a23 (571 overflow in run a20, from
+       the global routes of runs a20 to a26 (571 overflow in run a20, from
        18,889 in run a15). Revision B's global route is still to be judged.
    * - R18
      - Each outer column's north row channel carries two data edges (96 to 99

@@ -598,7 +598,7 @@ the south row, 130 um above the middle row and 20 um above the north row.
 
 ``make budget`` gives the cluster budget of both revisions from the
 netlist, with the growth by repair that run a15 measured (1.30), and the nets
-across every cut (run record a19 to a23). At the first estimate the voice
+across every cut (run record "Runs a19 to a26 and b01, b02"). At the first estimate the voice
 cluster was at 51% and the mix cluster at 46%, and 185 nets crossed the
 center column on 630 met3 tracks (29%). The global route of run a20 then
 overflowed by 571, most of it beside the west edge of ``u_coeff``, whose

@@ -340,7 +340,7 @@ defines it.
      - not routed
      - 39.1% after placement
      - 58,595
-     - ``a19_a23.rst``
+     - ``a19_a26.rst``
    * - a20
      - global route, gain loader and narrow crossing
      - -1.03
@@ -350,7 +350,7 @@ defines it.
      - not routed
      - 39.6% after placement
      - 59,393
-     - ``a19_a23.rst``
+     - ``a19_a26.rst``
    * - a21
      - detailed placement, synthesis buffers removed, setup repair
      - -1.21
@@ -360,4 +360,4 @@ defines it.
      - not routed
      - 39.7% after placement
      - 59,393
-     - ``a19_a23.rst``
+     - ``a19_a26.rst``

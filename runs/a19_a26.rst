@@ -1,5 +1,5 @@
-Runs a19 to a23: floorplan by data flow
-=======================================
+Runs a19 to a26 and b01, b02: floorplan by data flow
+====================================================
 
 The first floorplan could not be routed (runs a13, a15 and a18): 1,150 nets
 crossed the center macro column, whose only horizontal tracks lie in its row
@@ -30,10 +30,18 @@ column in the RTL (design review finding R17).
      - e819e3a and the west strip
      - West strip 32 um, voice channel 434 um, 143 um above the middle row.
        Repair on the global routes between incremental windows.
-   * - a23
-     - see the run's own section
+   * - a23, a24
+     - d32eab9, ee04165
      - Flip-flop names, hold repair in both modes, context port loads while
-       the access waits, buffers moved off macro jumps.
+       the access waits, store words selected a cycle ahead, buffers moved
+       off macro jumps, 0.15 of met1 and met2 left to the detailed router.
+   * - a26
+     - 4856ff7, with the blockage fix of the next commit applied by hand
+     - Context ports follow the engine while it holds the port, west row
+       channels at most 40% full in global placement.
+   * - b01, b02
+     - 49d226f, 4856ff7
+     - Revision B's outline (2,722 x 1,614.34 um), same flow as a22 and a26.
 
 Region budget
 -------------
@@ -154,3 +162,107 @@ the voice channel. Run a22 widens the west strip and that channel.
 Run a20's repair on the global routes, all inside one incremental routing
 window, had not ended after 45 minutes and was stopped; flow/route.tcl now
 repairs between windows.
+
+Runs a22 to a24
+---------------
+
+.. list-table:: Revision A on the widened west strip
+   :header-rows: 1
+
+   * - Figure
+     - a22
+     - a23
+     - a24
+   * - Placed WNS, slow (ns)
+     - -0.80
+     - -0.96
+     - -1.17
+   * - Placed TNS (ns), failing endpoints
+     - -6.6, 50
+     - -5.0, 78
+     - -12.8, 72
+   * - Utilization after placement, highest cluster
+     - 39.9%, 47.5%
+     - 39.8%, 47.4%
+     - 40.0%, 47.7%
+   * - WNS after the tree and repair, slow (ns)
+     - -0.54
+     -
+     - -0.38 (3 endpoints)
+   * - Hold after repair, slow / fast (ns)
+     - 0.249 / 0.011
+     -
+     - 0.297 / 0.017 (both modes)
+   * - core_clk insertion and skew after the tree, slow (ns)
+     - 3.55 to 5.96, 2.41
+     - 4.39 to 6.30, 1.90
+     - 4.06 to 5.97, 1.91
+   * - Global-route overflow
+     - 702 (0.25 / 0.2), 221 (0.15 / 0.15)
+     -
+     - 678 (0.15 / 0.15)
+   * - Global-route wire length (m)
+     - 5.43
+     -
+     - 5.55
+   * - WNS with global routes before repair, slow (ns)
+     - -5.10
+     -
+     - -5.09
+   * - core_clk insertion and skew with global routes, slow (ns)
+     - 4.29 to 6.95, 2.66
+     -
+     - 4.77 to 7.55, 2.78
+
+Run a22's worst placed path was the resampler's phase advance into
+``coeff_addr1``, behind a fanout tree of ``current_active``. Runs a23 and a24
+then missed on the context write path in two forms, each fixed in the RTL
+(d32eab9, ee04165, 0b29c2e). Run a22's repair on the global routes took
+26 minutes and ended at -0.97 ns (TNS -15.0 ns) with skew 2.95 ns, and left
+909 of overflow in its congestion report. Run a24's repair was stopped for
+time.
+
+With global routes the clock trees lengthen by 0.7 to 1.6 ns and the skew
+grows to 2.7 to 3.0 ns, so most of the setup misses at global routing are
+skew; the trees need rework before detailed routing (open item clock_skew).
+
+In run a22, 50 congestion iterations instead of 15 left more overflow (776)
+and more wire (5.68 m); a reserve of 0.15 on met1 and met2 left 221. The
+rest lies in two places, both in revision A and in revision B::
+
+   H x 700-800 um, y 400-700 um   where the west column's data edges and row
+                                  channels turn into the voice channel
+   V x 0-100 um,   y 600-700 um   beside u_coeff's port 0 control pins
+
+Run a26 keeps the west row channels at most 40% full in global placement, so
+that they carry the data edges rather than logic.
+
+Scripted moves of buffers off macro jumps took run a22's placed database from
+168 jumping nets to none in one pass. In runs a24 and a26 legalization put
+some moved buffers back: 13 remained after the clock-tree stage of run a24,
+and 43 after three rounds at placement in run a26.
+
+Revision B
+----------
+
+Run b01 places revision B (2,722 x 1,614.34 um) with run a22's flow: 45.7%
+utilization, 52.5% in the voice cluster, placed WNS -1.27 ns and skew 1.38
+ns after the tree. Its global route overflows by 4,520 (wire 5.63 m),
+mostly in the west column, where the placer filled the row channels above
+the south row to 69% and above the middle row to 63%. These channels are
+75 and 121 um high in revision B.
+
+.. list-table:: Revision B overflow by place (run b01)
+   :header-rows: 1
+
+   * - Place (um)
+     - Overflow
+   * - x 600-800, y 400-700, horizontal
+     - 922
+   * - x 400-700, y 400-900, vertical
+     - 795
+   * - x 200-300, y 500-600, horizontal
+     - 143
+
+Run b02 repeats it with the west row channels held at 40% in global
+placement.

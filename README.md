@@ -20,7 +20,7 @@ could not be routed. The floorplan is now split by data flow into a west
 voice cluster and an east mix cluster, and the RTL narrows the crossing of
 the center macro column to 73 nets (design review finding R17). Layouts of
 the new floorplan have been built through global routing (runs a19 to a26,
-run record "Runs a19 to a23"), and revision B's through global routing (runs
+run record "Runs a19 to a26 and b01, b02"), and revision B's through global routing (runs
 b01 and b02). Neither revision has been detail-routed or signed off on it.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
