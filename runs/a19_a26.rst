@@ -264,5 +264,87 @@ the south row to 69% and above the middle row to 63%. These channels are
    * - x 200-300, y 500-600, horizontal
      - 143
 
-Run b02 repeats it with the west row channels held at 40% in global
-placement.
+Runs a26 and b02
+----------------
+
+Both take the RTL of 0b29c2e and keep the west column's row channels at most
+40% full in global placement (4856ff7). The partial blockages were then
+dropped from each global-placement database by hand before the detailed
+placement step, which is what the next commit's flow does itself. Global
+routing ran without the repair on the global routes, for time.
+
+.. list-table:: Revision A (a26) and revision B (b02)
+   :header-rows: 1
+
+   * - Figure
+     - a26
+     - b02
+   * - Placed WNS, slow (ns)
+     - -0.64 (12 endpoints in the filter and volume unit)
+     - -0.60
+   * - Placed TNS (ns), failing endpoints
+     - -5.6, 61
+     - -14.9, 110
+   * - Utilization after placement, highest cluster
+     - 40.3%, 47.2%
+     - 46.1%, 52.2%
+   * - West row channels after placement
+     - 30% and 27%
+     - 36% and 33%
+   * - Buffer nets across a macro, after placement and after the tree
+     - 0 and 0
+     - 0 and 0
+   * - WNS after the tree and repair, slow (ns)
+     - -0.07 (14 endpoints)
+     - -0.34 (11 endpoints)
+   * - Hold after repair, slow / fast (ns)
+     - 0.259 / 0.018
+     - 0.294 / 0.024
+   * - core_clk insertion and skew after the tree, slow (ns)
+     - 3.88 to 5.33, 1.46
+     - 4.14 to 5.55, 1.42
+   * - Global-route overflow (met1 / met2 / met3 / met4)
+     - 68 (0 / 3 / 34 / 31)
+     - 181 (0 / 28 / 117 / 36)
+   * - Global-route wire length (m)
+     - 5.09
+     - 5.38
+   * - WNS with global routes, slow (ns)
+     - -1.32
+     - -1.77
+   * - core_clk insertion and skew with global routes, slow (ns)
+     - 4.02 to 5.46, 1.45
+     - 4.31 to 5.90, 1.60
+
+With logic kept out of the west row channels the overflow fell from 678 to
+68 in revision A and from 4,520 to 181 in revision B, and the wire from 5.55
+to 5.09 m. Neither route is yet without overflow, so neither was detail
+routed to completion. The placed figure of run b02 meets the -0.61 ns goal
+and run a26 misses it by 0.03 ns. The clock trees are the next limit: the
+skew of 1.4 to 1.6 ns with global routes is most of the setup miss at
+global routing.
+
+.. list-table:: Global-route overflow, first floorplan to now (revision A)
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Change
+   * - a15 g1
+     - 18,889
+     - first floorplan
+   * - a19
+     - 2,435
+     - floorplan by data flow, netlist of a15
+   * - a20
+     - 571
+     - narrowed crossing (R17)
+   * - a22
+     - 702 / 221
+     - wider west strip; reserve 0.25 / 0.15
+   * - a24
+     - 678
+     - reserve 0.15, context path fixes, hold in both modes
+   * - a26
+     - 68
+     - west row channels kept for the data edges

@@ -361,3 +361,53 @@ defines it.
      - 39.7% after placement
      - 59,393
      - ``a19_a26.rst``
+   * - a22
+     - global route, west strip 32 um
+     - -5.10 (before repair)
+     - -611
+     - -0.989 (slow)
+     - 702
+     - not routed
+     - 39.9% after placement
+     - 59,395
+     - ``a19_a26.rst``
+   * - a24
+     - global route, context path fixes, reserve 0.15
+     - -5.09 (before repair)
+     - -351
+     - -1.012 (slow)
+     - 678
+     - not routed
+     - 40.0% after placement
+     - 59,734
+     - ``a19_a26.rst``
+   * - a26
+     - global route, west row channels at 40%
+     - -1.32 (no repair)
+     - -190
+     - 0.046 (slow)
+     - 68
+     - first pass only, see record
+     - 40.3% after placement
+     - 59,734
+     - ``a19_a26.rst``
+   * - b01
+     - global route, revision B
+     -
+     -
+     -
+     - 4,520
+     - not routed
+     - 45.7% after placement
+     - 59,423
+     - ``a19_a26.rst``
+   * - b02
+     - global route, revision B, west row channels at 40%
+     - -1.77 (no repair)
+     - -196
+     - -0.013 (slow)
+     - 181
+     - not routed
+     - 46.1% after placement
+     - 59,734
+     - ``a19_a26.rst``

@@ -9,7 +9,7 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A after placement on the floorplan by data flow: voice cluster west, mix cluster east (run a24, placement density)](doc/placed_density.png)
+![Revision A after placement on the floorplan by data flow: voice cluster west, mix cluster east (run a26, placement density)](doc/placed_density.png)
 
 ## Status
 
@@ -20,8 +20,10 @@ could not be routed. The floorplan is now split by data flow into a west
 voice cluster and an east mix cluster, and the RTL narrows the crossing of
 the center macro column to 73 nets (design review finding R17). Layouts of
 the new floorplan have been built through global routing (runs a19 to a26,
-run record "Runs a19 to a26 and b01, b02"), and revision B's through global routing (runs
-b01 and b02). Neither revision has been detail-routed or signed off on it.
+run record "Runs a19 to a26 and b01, b02"), and revision B's too (runs b01
+and b02). Global-route overflow fell from 18,889 (run a15) to 68 (run a26),
+and revision B's from 4,520 to 181 (runs b01, b02). Neither revision has
+been detail-routed to completion or signed off on the new floorplan.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
 timing report, and each keeps the nine bench runs, coverage and the
@@ -64,11 +66,15 @@ Open (each in `signoff/pending` with its figure):
 
 - Global routing of revision A still overflows where the west column's
   data edges and row channels turn into the voice channel and beside the
-  port 0 control pins of `u_coeff` (RESULT_A). Revision B overflows far more
-  (RESULT_B), because its west row channels fill up.
-- Clock trees miss the plan's budgets: `core_clk` skew RESULT_SKEW against
-  0.6 ns.
-- Placed setup misses its goal of -0.61 ns (RESULT_PLACED).
+  port 0 control pins of `u_coeff`: 68 in run a26, mostly on met3 and
+  met4. Revision B overflows by 181 (run b02).
+- Clock trees miss the plan's budgets: `core_clk` skew 1.46 ns after the
+  tree and 1.45 ns with global routes at the slow corner (run a26), against
+  0.6 ns, and the tree is one tree from the west pin rather than a subtree
+  per cluster. This skew is most of the setup miss at global routing
+  (-1.32 ns before repair).
+- Placed setup misses its goal of -0.61 ns by 0.03 ns in revision A
+  (-0.64 ns, run a26); revision B meets it (-0.60 ns, run b02).
 - No detailed route, antenna repair, DRC, LVS, extracted timing, ECO or
   sign-off run exists on the new floorplan. The misses that run a15's layout
   showed on the first floorplan stay listed until a layout of the new one is
@@ -90,22 +96,22 @@ built it. The bench figures come from `.ci/run` on a clean clone.
 | 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, 0b29c2e |
 | Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, 0b29c2e |
 | Bench, coverage, mutants | pass | pass | CI |
-| core_clk setup after placement | WNS at least -0.61 ns | RESULT_PLACED | RUN_PLACED |
-| core_clk setup after clock trees | 0 ns | -0.38 ns (3 endpoints), hold 0.297 / 0.017 ns (slow / fast) | a24, ee04165 |
-| Utilization, revision A | 42% within a point | 40.0% after placement | a24, ee04165 |
-| Highest cluster | about 60% | 47.7% (voice) | a24, ee04165 |
+| core_clk setup after placement | WNS at least -0.61 ns | -0.64 ns (A), -0.60 ns (B) | a26, b02, 4856ff7 |
+| core_clk setup after clock trees | 0 ns | -0.07 ns (14 endpoints), hold 0.259 / 0.018 ns (slow / fast, both modes) | a26, 4856ff7 |
+| Utilization | 42% (A), 48% (B), within a point | 40.3% (A), 46.1% (B) after placement | a26, b02, 4856ff7 |
+| Highest cluster | about 60% | 47.2% (A), 52.2% (B), voice cluster | a26, b02, 4856ff7 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
-| Global-route overflow, revision A | none | RESULT_A | RUN_A |
-| Global-route overflow, revision B | none | RESULT_B | RUN_B |
-| Clock skew, core_clk, slow corner | 0.6 ns | RESULT_SKEW | RUN_SKEW |
-| Buffer nets across a macro | none | RESULT_JUMPS | RUN_JUMPS |
+| Global-route overflow, revision A | none | 68 (18,889 on the first floorplan) | a26, 4856ff7 |
+| Global-route overflow, revision B | none | 181 | b02, 4856ff7 |
+| Clock skew, core_clk, slow corner | 0.6 ns | 1.46 ns after the tree (A), 1.42 ns (B) | a26, b02, 4856ff7 |
+| Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
 | Pins of revision A and B | identical | 274 identical | floorplans, bd7691d |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um | floorplan |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
 | Detailed route, DRC, LVS, antenna, extracted timing | clean | not run on the new floorplan (run a15: 119,400 markers, 21 DRC rules, 1,983 shorts) | a15 |
 
 The layout picture of revision B's placement is `doc/placed_density_revb.png`
-(run b01). The congestion maps and pictures of the first floorplan are
+(run b02). The congestion maps and pictures of the first floorplan are
 `doc/a15_congestion.svg` and `doc/routed.png` (run a15).
 
 ## Using the repository
@@ -122,18 +128,24 @@ The test command is `.ci/run`. It runs the bench, coverage and mutants with
 `signoff`, the flow through global placement, `signoff run --early` on the
 placed database and the floorplan check.
 
+Every stage takes `REVISION=A` (the default) or `REVISION=B` and builds into
+`build/rev_a` or `build/rev_b`; the netlist and macro views in `build/` are
+shared.
+
 | Command | What it does |
 |---|---|
 | `make synth` | Synthesis with Yosys |
 | `make place` | Floorplan, power grid, scan, global and detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, scan chains, layers |
-| `make budget` | Cell area by floorplan region and nets across channel cuts |
-| `make cts` | Clock trees, then setup and hold repair at both corners |
-| `make route-global`, `make route` | Global routing, then detailed routing, antenna repair and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna repairs) |
-| `make gds`, `make handoff`, `make eco` | GDS stream, hand-off views (LEF, netlist, SDC, SPEF, Liberty per corner), timing ECO on the routed database |
-| `make scan-sim`, `make xcheck`, `make check-targets` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets |
-| `make signoff` | The whole `signoff run` on the layout and its GDS (`LAYOUT=eco` for the ECO's), then the three own checks; fails if either fails |
+| `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
+| `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
+| `make route-global`, `make route` | Global routing with repair on the global routes, then detailed routing, antenna repair and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna repairs) |
+| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); timing ECO on the routed database |
+| `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, and buffer nets across macros |
+| `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
+| `make formal` | Proof that mutant survivor 93 is equivalent |
+| `make signoff` | The whole `signoff run` on the layout and its GDS (`LAYOUT=eco` for the ECO's), then the own checks; fails if either fails |
 | `make outline` | Cell area, free area, the outline that gives 42% at 1.6 to 1, and revision B's strip, from the layout |
 | `python3 model/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 model/schedule.py check` | Checks the multiplier schedules for 5, 6 and 7 |
