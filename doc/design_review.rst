@@ -252,8 +252,9 @@ section Runs).
        voices, written and read); the gain loader's and send units'
        assertions in every run; net count at every cut of the center column
        (185 of 630 met3 tracks in revision A, 185 of 502 in revision B) and
-       the global routes of runs a20 to a26 (571 overflow in run a20, from
-       18,889 in run a15). Revision B's global route is still to be judged.
+       the global routes of runs a20 to a26 and b02 (68 overflow in run a26
+       and 181 in run b02, from 18,889 in run a15); a route without overflow
+       is still open.
    * - R18
      - Each outer column's north row channel carries two data edges (96 to 99
        nets), 73 to 75% of its met3 tracks in revision B, and taking the whole
@@ -262,7 +263,9 @@ section Runs).
      - Revision A has 130 um above the middle row and 110 um above the south
        row. Revision B takes about 30 um of its strip from the south band,
        10 um from the north strip and the rest from the row channels.
-     - Region budget and global route of revision B
+     - Region budget and global route of revision B (runs b01 and b02:
+       4,520 overflow with the row channels full of logic, 181 with them
+       held at 40% in global placement)
    * - R19
      - No bank can turn the control pins of both its ports to the mix
        channel, because they lie on opposite short edges. For the two center
@@ -298,4 +301,5 @@ section Runs).
      - minor
      - The mix output pins are packed at about 2 um pitch around the mix
        channel, in the hub's order.
-     - Congestion map of the south band in the global-route record
+     - Congestion map of the south band in the global-route record (no
+       overflow in the south band in runs a20 to a26)

@@ -709,7 +709,12 @@ Signals use met1 to met4. Static drop is judged at the typical corner with
 every SRAM at 6 mW, against 3% of the supply on each rail.
 
 The core clock enters on the west edge and is carried east by a balanced
-trunk. The SRAM clock pins are balanced with the register leaves. At the
+trunk, with one balanced subtree for each cluster through its channel. The
+SRAM clock pins are balanced with the register leaves. The clock-tree stage
+does not yet build the trees this way: it builds one tree over every sink
+from the west pin and hangs each SRAM clock pin on the nearest leaf net, and
+the skew of that tree is 1.4 to 1.9 ns at the slow corner (runs a24 and
+a26). At the
 slow corner the tree of ``core_clk`` must reach every sink within 4.5 ns
 with at most 0.6 ns of skew, and the tree of ``fabric_clk`` within 2.0 ns
 with at most 0.3 ns. The skew budget is about 5% of the core period, and
