@@ -348,3 +348,15 @@ global routing.
    * - a26
      - 68
      - west row channels kept for the data edges
+
+A first detailed-routing pass of run a26 (``ROUTE_ITERATIONS=0
+ANTENNA_ROUNDS=0``, eight threads, 27.5 minutes) was run for information
+over the global route with 68 of overflow::
+
+   Completing 100% with 52863 violations.
+   [INFO DRT-0199]   Number of violations = 59485.
+   Detailed routing left 26792 DRC markers
+
+Run a15's first pass on the first floorplan left 119,400. The repair
+iterations, antenna repair, fill, and every sign-off check of that layout
+were not run, because the session ended.

@@ -22,8 +22,10 @@ the center macro column to 73 nets (design review finding R17). Layouts of
 the new floorplan have been built through global routing (runs a19 to a26,
 run record "Runs a19 to a26 and b01, b02"), and revision B's too (runs b01
 and b02). Global-route overflow fell from 18,889 (run a15) to 68 (run a26),
-and revision B's from 4,520 to 181 (runs b01, b02). Neither revision has
-been detail-routed to completion or signed off on the new floorplan.
+and revision B's from 4,520 to 181 (runs b01, b02). The detailed router's
+first pass over run a26 left 59,485 violations, against 119,400 on the first
+floorplan; its repair iterations were not run. Neither revision has been
+detail-routed to completion or signed off on the new floorplan.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
 timing report, and each keeps the nine bench runs, coverage and the
