@@ -19,101 +19,131 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 file mkdir build/cts/reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 
-# Take the SRAM clock pins off the clock ports' nets
-# The tree builder would give the macros a shallow tree of their own and clock them well ahead of the
-# registers, so each pin is hung on a register leaf after the tree is built.
-set clock_nets {}
-foreach port {core_clk fabric_clk} {
-    lappend clock_nets [[$block findBTerm $port] getNet]
+# Split a list of {iterm x y} into groups of at most size entries and at most span across
+proc split_sinks {sinks size span} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set count [expr {int(ceil([llength $sinks] / double($size)))}]
+    if {$width + $height > $span} {
+        set count [expr {max($count, 2)}]
+    }
+    if {$count < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set cut [expr {round([llength $sorted] * ($count / 2) / double($count))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                [split_sinks [lrange $sorted $cut end] $size $span]]
 }
-set sram_clock_pins {}
+
+# Split each clock gate into copies that drive at most 8 registers within 80 um, placed among them
+# A slot's gate drives registers all over its cluster, and the tree below it cannot be balanced against the
+# main tree. Each copy takes the place of a leaf buffer instead.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set clock_gates {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && $net in $clock_nets} {
-            lappend sram_clock_pins [list $iterm [[lindex [$net getBTerms] 0] getName]]
-            $iterm disconnect
-        }
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend clock_gates $inst
     }
 }
-puts "Took [llength $sram_clock_pins] SRAM clock pins off the tree"
+set gated_nets {}
+foreach gate $clock_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set copy 0
+    foreach group [split_sinks $sinks 8 [expr {80 * $dbu}]] {
+        set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        if {$copy == 0} {
+            set inst $gate
+            set net $gated_net
+            $inst swapMaster $gate_master
+        } else {
+            set inst [odb::dbInst_create $block $gate_master [$gate getName]_$copy]
+            set net [odb::dbNet_create $block [$gated_net getName]_$copy]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$inst findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $inst setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend gated_nets $net
+        incr copy
+    }
+}
+puts "Split [llength $clock_gates] clock gates into [llength $gated_nets]"
+
+# Leave the gated nets unbuffered
+foreach net $gated_nets {
+    cts::set_skip_clock_nets $net
+}
+
+# Drive the core clock from a buffer at its west pin
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_pin_core_clk]
+set pin_net [odb::dbNet_create $block core_clk_pin]
+$pin_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $pin_net
+}
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm X] connect $pin_net
+$pin_buffer setLocation [expr {[[$block getCoreArea] xMin] + 2 * $dbu}] [expr {[$pin_box yMin] - 1360}]
+$pin_buffer setPlacementStatus PLACED
 
 # Build the trees without non-default rules, which stop later repair (ODB-0445) and global routing (GRT-0183),
 # and without dummy loads, whose cell the tree builder fails to find in the database with two corners read (CTS-0118)
+# Build one tree for registers, SRAMs and clock gates alike (-no_insertion_delay). Otherwise the builder puts
+# the SRAMs and clock gates on a shallow tree of their own and lines it up with the register tree by chains of
+# delay buffers across the macros, which left the fetch slots 0.6 ns late and the pipeline slots 0.9 ns early.
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable \
     -repair_clock_nets \
     -apply_ndr none \
-    -dont_use_dummy_load
+    -dont_use_dummy_load \
+    -no_insertion_delay
 puts [format "Clock trees built in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
-# Port that a clock buffer's tree starts from, through buffers only
-proc buffer_root {inst} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set inst ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set inst [$other getInst]
-            }
-        }
-        if {$inst eq ""} {
-            return ""
-        }
-    }
-    return ""
-}
-
-# Collect the leaf buffers of the ungated trees with their locations
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set root [buffer_root $inst]
-    if {$root ne ""} {
-        set box [$inst getBBox]
-        lappend leaves [list $inst $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Move each clock gate from its leaf buffer to the leaf's input net, so that the gate works as a leaf
+set moved 0
+foreach net $gated_nets {
+    set gate_clock [[[$net getFirstOutput] getInst] findITerm CLK]
+    set leaf [[[$gate_clock getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    $gate_clock disconnect
+    $gate_clock connect [[$leaf findITerm A] getNet]
+    incr moved
+    set leaf_net [[$leaf findITerm X] getNet]
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
     }
 }
-if {![llength $leaves]} {
-    error "the tree builder left no leaf buffer named clkbuf_leaf_*"
-}
-
-# Hang each SRAM clock pin on the nearest leaf net of its own clock
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $sram_clock_pins {
-    lassign $entry iterm port
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance Inf
-    foreach leaf $leaves {
-        lassign $leaf inst root leaf_x leaf_y
-        if {$root ne $port} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf buffer of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect [[$best findITerm X] getNet]
-    puts [format "Hung %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
-}
+puts "Moved $moved clock gates up to their leaves' input nets"
 
 # Legalize the tree's buffers
 detailed_placement -max_displacement {1500 400}
