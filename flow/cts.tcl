@@ -147,6 +147,127 @@ puts "Moved $moved clock gates up to their leaves' input nets"
 
 # Legalize the tree's buffers
 detailed_placement -max_displacement {1500 400}
+
+# Clock input of a buffer or a clock gate
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
+}
+
+# Clock arrival at the slow corner at an instance's output
+proc clock_arrival {inst} {
+    set output [$inst getFirstOutput]
+    return [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+}
+
+# Worst slew at the slow corner at the loads of an instance
+proc load_slew {inst} {
+    set slew 0.0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $slew
+}
+
+# Delay the early leaves to the latest one: a delay cell in front for a large gap, a smaller leaf cell for a
+# small one, and a step back for a leaf that ends late
+# Each round changes every leaf from one timing update, so a step can overshoot and is taken back in the next
+# round. A smaller leaf cell is taken back when the slew at its loads exceeds 0.18 ns at the slow corner, which
+# keeps the clock pins under 0.14 ns at the typical corner.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] || [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend leaves $inst
+    }
+}
+set delay_cells {
+    sky130_fd_sc_hd__clkbuf_2 0.31
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.50
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.65
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1.00
+}
+set smaller {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+}
+set larger [lreverse $smaller]
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[lmap leaf $leaves {clock_arrival $leaf}]]
+set delays 0
+for {set round 1} {$round <= 6} {incr round} {
+    set changes {}
+    foreach leaf $leaves {
+        set gap [expr {$target - [clock_arrival $leaf]}]
+        set master [[$leaf getMaster] getName]
+        set driver [[[[clock_input $leaf] getNet] getFirstOutput] getInst]
+        if {[dict exists $larger $master] && [load_slew $leaf] > 0.18} {
+            lappend changes [list resize $leaf [dict get $larger $master]]
+        } elseif {$gap >= 0.31} {
+            foreach {cell delay} $delay_cells {
+                if {$delay <= $gap} {
+                    set chosen $cell
+                }
+            }
+            lappend changes [list insert $leaf $chosen]
+        } elseif {$gap >= 0.05 && [dict exists $smaller $master] && [load_slew $leaf] < 0.13} {
+            lappend changes [list resize $leaf [dict get $smaller $master]]
+        } elseif {$gap < -0.03 && [string match clkdly_* [$driver getName]]} {
+            set cells [dict keys $delay_cells]
+            set index [lsearch -exact $cells [[$driver getMaster] getName]]
+            if {$index > 0} {
+                lappend changes [list resize $driver [lindex $cells [expr {$index - 1}]]]
+            } else {
+                lappend changes [list remove $driver {}]
+            }
+        } elseif {$gap < -0.03 && [dict exists $larger $master]} {
+            lappend changes [list resize $leaf [dict get $larger $master]]
+        }
+    }
+    foreach change $changes {
+        lassign $change action inst cell
+        if {$action eq "resize"} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+        } elseif {$action eq "insert"} {
+            set input [clock_input $inst]
+            set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkdly_${delays}_core_clk]
+            set net [odb::dbNet_create $block clkdlynet_${delays}_core_clk]
+            $net setSigType CLOCK
+            [$delay_cell findITerm A] connect [$input getNet]
+            [$delay_cell findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $delay_cell setLocation {*}[$inst getLocation]
+            $delay_cell setPlacementStatus PLACED
+            incr delays
+        } else {
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap leaf $leaves {clock_arrival $leaf}]
+    puts [format "Balancing round %d: %d changes, leaves from %.3f to %.3f ns against %.3f ns" $round \
+        [llength $changes] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+    if {![llength $changes]} break
+}
+
+# Legalize the delay cells
+detailed_placement -max_displacement {1500 400}
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Clock trees added $tree_buffers cells"
 
