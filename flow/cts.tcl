@@ -175,15 +175,25 @@ proc load_slew {inst} {
     return $slew
 }
 
-# Delay the early leaves to the latest one: a delay cell in front for a large gap, a smaller leaf cell for a
-# small one, and a step back for a leaf that ends late
+# Delay the core clock's early leaves (clock gates and the buffers that drive registers or SRAMs) to the
+# latest one: a delay cell in front for a large gap, a smaller leaf cell for a small one, and a step back for
+# a leaf that ends late
 # Each round changes every leaf from one timing update, so a step can overshoot and is taken back in the next
 # round. A smaller leaf cell is taken back when the slew at its loads exceeds 0.18 ns at the slow corner, which
 # keeps the clock pins under 0.14 ns at the typical corner.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] || [string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match *__sdlclkp_* $master]} {
         lappend leaves $inst
+    } elseif {[string match clkbuf_* [$inst getName]] && [string match *core_clk* [$inst getName]]} {
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]
+                && ![string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
     }
 }
 set delay_cells {
@@ -266,8 +276,17 @@ for {set round 1} {$round <= 6} {incr round} {
     if {![llength $changes]} break
 }
 
-# Legalize the delay cells
+# Legalize the delay cells, then fix the trees' cells in place
+# Repair fills the register rows along the center column's macros, and legalization after it moved leaf
+# buffers and their delay cells there by up to 150 um, which made those registers 0.7 ns late.
 detailed_placement -max_displacement {1500 400}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] || [string match clkdly_* [$inst getName]]
+        || [string match *__sdlclkp_* $master]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Clock trees added $tree_buffers cells"
 
