@@ -179,8 +179,8 @@ proc load_slew {inst} {
 # latest one: a delay cell in front for a large gap, a smaller leaf cell for a small one, and a step back for
 # a leaf that ends late
 # Each round changes every leaf from one timing update, so a step can overshoot and is taken back in the next
-# round. A smaller leaf cell is taken back when the slew at its loads exceeds 0.18 ns at the slow corner, which
-# keeps the clock pins under 0.14 ns at the typical corner.
+# round. A smaller leaf cell is taken back when the slew at its loads exceeds 0.16 ns at the slow corner, which
+# keeps the clock pins under 0.15 ns at the typical corner on the global routes as well.
 set leaves {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -217,7 +217,7 @@ for {set round 1} {$round <= 6} {incr round} {
         set gap [expr {$target - [clock_arrival $leaf]}]
         set master [[$leaf getMaster] getName]
         set driver [[[[clock_input $leaf] getNet] getFirstOutput] getInst]
-        if {[dict exists $larger $master] && [load_slew $leaf] > 0.18} {
+        if {[dict exists $larger $master] && [load_slew $leaf] > 0.16} {
             lappend changes [list resize $leaf [dict get $larger $master]]
         } elseif {$gap >= 0.31} {
             foreach {cell delay} $delay_cells {
@@ -226,7 +226,7 @@ for {set round 1} {$round <= 6} {incr round} {
                 }
             }
             lappend changes [list insert $leaf $chosen]
-        } elseif {$gap >= 0.05 && [dict exists $smaller $master] && [load_slew $leaf] < 0.13} {
+        } elseif {$gap >= 0.05 && [dict exists $smaller $master] && [load_slew $leaf] < 0.11} {
             lappend changes [list resize $leaf [dict get $smaller $master]]
         } elseif {$gap < -0.03 && [string match clkdly_* [$driver getName]]} {
             set cells [dict keys $delay_cells]
