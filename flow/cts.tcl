@@ -44,7 +44,8 @@ proc split_sinks {sinks size span} {
 
 # Split each clock gate into copies that drive at most 8 registers within 80 um, placed among them
 # A slot's gate drives registers all over its cluster, and the tree below it cannot be balanced against the
-# main tree. Each copy takes the place of a leaf buffer instead.
+# main tree. Each copy takes the place of a leaf buffer instead. The copies share the gate's enable and scan
+# enable nets, whose fanout repair_design buffers below.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set clock_gates {}
 foreach inst [$block getInsts] {
@@ -180,7 +181,7 @@ proc load_slew {inst} {
 # a leaf that ends late
 # Each round changes every leaf from one timing update, so a step can overshoot and is taken back in the next
 # round. A smaller leaf cell is taken back when the slew at its loads exceeds 0.16 ns at the slow corner, which
-# keeps the clock pins under 0.15 ns at the typical corner on the global routes as well.
+# keeps the pins it drives under 0.15 ns at the typical corner on the global routes as well.
 set leaves {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
