@@ -360,3 +360,51 @@ over the global route with 68 of overflow::
 Run a15's first pass on the first floorplan left 119,400. The repair
 iterations, antenna repair, fill, and every sign-off check of that layout
 were not run, because the session ended.
+
+Clock-tree stage rework
+-----------------------
+
+The trees of runs a20 to a26 missed the plan's skew by 0.9 to 1.3 ns. On run
+a20's placed database the causes were: the tree builder put the 36 clock
+gates and the SRAMs on a shallow tree of their own and lined it up with the
+registers through 24 delay buffers strung across the macros (fetch slots
+about 0.6 ns late, pipeline slots 0.9 ns early); each pipeline slot gate
+drove 974 registers over the voice cluster through a tree of its own; and the
+port drove about 2.3 mm of unbuffered wire to the root (slew 1.13 ns). The
+SRAM pins hung on leaves were not a cause. flow/cts.tcl (3d10ffc to
+a27bf66) now builds one tree for registers, SRAMs and gates, splits each
+gate into copies that drive at most 8 registers within 80 um, buffers the
+port, balances the early leaves to the latest with delay cells after
+legalization, and fixes the tree cells in place before repair.
+
+.. list-table:: core_clk on run a20's placed database, check_targets method (no derates)
+   :header-rows: 1
+
+   * - State
+     - Slow insertion (ns)
+     - Slow skew (ns)
+     - Fast skew (ns)
+     - Typical clock-pin slew (ns)
+   * - Before
+     - 4.19 to 6.12
+     - 1.93
+     - 0.75
+     - 0.112
+   * - After, whole stage
+     - 4.00 to 4.27
+     - 0.27
+     - 0.13
+     - 0.125
+   * - After, with global routes
+     - 3.89 to 4.39
+     - 0.50
+     - 0.21
+     - 0.152
+
+After repair the stage's setup WNS went from -0.44 ns (82 endpoints) to
+-0.15 ns (10), and hold from 0.017 to 0.057 ns at the fast corner. The tree
+adds about 1,100 delay cells and 552 gate copies (utilization 41.5%). With
+global routes only 0.11 ns of insertion and 0.10 ns of skew remain, and the
+clock-pin slew at typical is 0.002 ns over its limit at registers behind
+gate copies, so the trees may miss once routed. The reworked stage has not
+yet run in a numbered run with the later floorplan, nor been routed.
