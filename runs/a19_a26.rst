@@ -371,8 +371,8 @@ registers through 24 delay buffers strung across the macros (fetch slots
 about 0.6 ns late, pipeline slots 0.9 ns early); each pipeline slot gate
 drove 974 registers over the voice cluster through a tree of its own; and the
 port drove about 2.3 mm of unbuffered wire to the root (slew 1.13 ns). The
-SRAM pins hung on leaves were not a cause. flow/cts.tcl (3d10ffc to
-a27bf66) now builds one tree for registers, SRAMs and gates, splits each
+SRAM pins hung on leaves were not a cause. A reworked clock-tree stage (commits 3d10ffc to
+a27bf66, merged in 6525178 and taken out again in the next commit) builds one tree for registers, SRAMs and gates, splits each
 gate into copies that drive at most 8 registers within 80 um, buffers the
 port, balances the early leaves to the latest with delay cells after
 legalization, and fixes the tree cells in place before repair.
@@ -406,5 +406,9 @@ After repair the stage's setup WNS went from -0.44 ns (82 endpoints) to
 adds about 1,100 delay cells and 552 gate copies (utilization 41.5%). With
 global routes only 0.11 ns of insertion and 0.10 ns of skew remain, and the
 clock-pin slew at typical is 0.002 ns over its limit at registers behind
-gate copies, so the trees may miss once routed. The reworked stage has not
-yet run in a numbered run with the later floorplan, nor been routed.
+gate copies, so the trees may miss once routed. On run a26's placed database (later netlist,
+with registers named after the rename) the reworked stage stopped with a Tcl
+error in its gate move and then in its balancing step, where a net has no
+driving instance ("invalid command name NULL"). It was therefore taken out
+again, and flow/cts.tcl is the stage of runs a24 and a26. The rework is kept
+in the history for the next run.

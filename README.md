@@ -74,10 +74,10 @@ Open (each in `signoff/pending` with its figure):
   tree and 1.45 ns with global routes at the slow corner (run a26), against
   0.6 ns, and the tree is one tree from the west pin rather than a subtree
   per cluster. This skew is most of the setup miss at global routing
-  (-1.32 ns before repair). The reworked clock-tree stage of this version
-  (one tree with split clock gates and balanced leaves) gave 0.27 ns after
-  the tree and 0.50 ns with global routes on run a20's placed database, and
-  has not yet been routed.
+  (-1.32 ns before repair). A reworked clock-tree stage (one tree with
+  split clock gates and balanced leaves, commit a27bf66) gave 0.27 ns after
+  the tree and 0.50 ns with global routes on run a20's placed database, but
+  stopped with a Tcl error on run a26's, so it is not in the flow yet.
 - Placed setup misses its goal of -0.61 ns by 0.03 ns in revision A
   (-0.64 ns, run a26); revision B meets it (-0.60 ns, run b02).
 - No detailed route, antenna repair, DRC, LVS, extracted timing, ECO or
