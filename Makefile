@@ -299,13 +299,32 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := $(if $(filter eco,$(LAYOUT)),eco/eco,route/routed)
 
-.PHONY: signoff
+.PHONY: signoff signoff-revision compare-pins
 
-signoff: $(GDS) $(LAYOUT_DB)
+# One revision (REVISION=A or B): its sign-off run, then its own checks
+signoff-revision: $(GDS) $(LAYOUT_DB)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-sim xcheck check-targets check-detours SCAN_DB=$(LAYOUT_DB) TARGETS_DB=$(LAYOUT_DB) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check of revision $(REVISION) failed"; fi; \
+	exit $$status
+
+# South, west and east pins of both revisions' layouts: name, layer and rectangle must be equal
+LAYOUT_DEF_A := build/rev_a/$(patsubst build/$(REVISION_NAME)/%,%,$(LAYOUT_DEF))
+LAYOUT_DEF_B := build/rev_b/$(patsubst build/$(REVISION_NAME)/%,%,$(LAYOUT_DEF))
+
+compare-pins:
+	$(MAKE) $(LAYOUT_DEF_A) REVISION=A
+	$(MAKE) $(LAYOUT_DEF_B) REVISION=B
+	$(PYTHON_EXE) scripts/compare_pins.py $(LAYOUT_DEF_A) $(LAYOUT_DEF_B)
+
+# Both revisions, each from its own folder, then the pin comparison; fails when any part fails
+signoff:
+	@status=0; \
+	$(MAKE) signoff-revision REVISION=A || status=1; \
+	$(MAKE) signoff-revision REVISION=B || status=1; \
+	$(MAKE) compare-pins || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a revision's sign-off, an own check or the pin comparison failed"; fi; \
 	exit $$status
 
 # Proof that survivor 93 of the mutant check changes no output, against copies of the filter and

@@ -176,4 +176,8 @@ foreach corner $stage_corners {
 }
 puts "After the ECO, extracted"
 report_corners $build_dir/eco/reports/after.rpt
+
+# Report the port registers' clock arrivals against the mean, which sign-off holds within 0.5 ns
+source flow/port_clocks.tcl
+report_port_clocks core_clk $stage_corners 0.4 $build_dir/eco/reports/port_clocks.rpt
 report_design_area

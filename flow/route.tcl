@@ -147,6 +147,10 @@ foreach corner {slow fast} {
 }
 puts "After detailed routing, extracted"
 report_corners $build_dir/route/reports/corners.rpt
+
+# Report the port registers' clock arrivals against the mean, which sign-off holds within 0.5 ns
+source flow/port_clocks.tcl
+report_port_clocks core_clk $stage_corners 0.4 $build_dir/route/reports/port_clocks.rpt
 set timing_report $build_dir/route/reports/timing.rpt
 report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew capacitance fanout} -digits 3 > $timing_report
 report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 >> $timing_report

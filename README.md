@@ -150,7 +150,7 @@ shared.
 | `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, and buffer nets across macros |
 | `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
 | `make formal` | Proof that mutant survivor 93 is equivalent |
-| `make signoff` | The whole `signoff run` on the layout and its GDS (`LAYOUT=eco` for the ECO's), then the own checks; fails if either fails |
+| `make signoff` | For each revision, the whole `signoff run` on its layout and GDS (`LAYOUT=eco` for the ECO's) and its own checks, then the comparison of both layouts' pins; fails if any part fails. `make signoff-revision REVISION=B` does one revision |
 | `make outline` | Cell area, free area, the outline that gives 42% at 1.6 to 1, and revision B's strip, from the layout |
 | `python3 model/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 model/schedule.py check` | Checks the multiplier schedules for 5, 6 and 7 |
