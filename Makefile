@@ -162,8 +162,14 @@ route: $(ROUTED_DB)
 ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
 
-$(ROUTED_DB) $(ROUTED_DEF) &: $(GLOBAL_ROUTE_DB) flow/route.tcl
+DETAILED_DB := $(BUILD_DIR)/route/detailed.odb
+
+$(DETAILED_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl
 	ROUTE_STEP=detail $(OPENROAD_RUN) -log $(BUILD_DIR)/route/detail.log flow/route.tcl
+
+# Antenna repair, fill, outputs and extraction, kept apart so that the routes survive a failure here
+$(ROUTED_DB) $(ROUTED_DEF) &: $(DETAILED_DB) flow/finish.tcl flow/port_clocks.tcl
+	$(OPENROAD_RUN) -log $(BUILD_DIR)/route/finish.log flow/finish.tcl
 	PICTURE_DB=$(ROUTED_DB) xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -exit flow/pictures.tcl
 
 # Timing ECO on the routed database, with sign-off's parasitics where a sign-off run left them
