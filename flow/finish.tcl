@@ -29,14 +29,66 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 
-set_thread_count 8
+# Insert diodes on the nets over the antenna rule, and drop those that cannot be legalized
+# In runs a26 and a27, 36 and 69 diodes found no site within reach of their pins, beside the SRAMs and
+# in the full rows along the center column, and legalization stopped the stage (DPL-0036). Those nets
+# stay over the rule and are counted by the report after routing. One pass only, as the router's
+# routes are the source (GRT-0121): five passes put 4,341 diodes on 870 nets of run a26.
+proc insert_diodes {report} {
+    if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+        return 0
+    }
+    puts "Antenna repair left diodes that could not be legalized: $message"
+    catch {check_placement -verbose -report_file $report}
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} [read $handle]]]
+    close $handle
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+    }
+    puts "Dropped [llength $names] diodes that could not be legalized"
+
+    # Drop diodes that abut a tie cell, whose one-site padding repair's legalization does not keep
+    set site 460
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lappend ties [$inst getBBox]
+        }
+    }
+    set abutting 0
+    foreach inst [$block getInsts] {
+        if {![string match ANTENNA_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach tie $ties {
+            if {[$box yMin] == [$tie yMin] && [$box xMax] > [$tie xMin] - $site && [$box xMin] < [$tie xMax] + $site} {
+                foreach iterm [$inst getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $inst
+                incr abutting
+                break
+            }
+        }
+    }
+    puts "Dropped $abutting diodes beside tie cells"
+    check_placement -verbose
+    return [expr {[llength $names] + $abutting}]
+}
 
 # Repair antennas that the detailed routes left, and route again, twice at most (ANTENNA_ROUNDS)
+set_thread_count 8
 for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 2]} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after detailed routing"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    insert_diodes $build_dir/route/reports/diodes_round$round.json
     detailed_route {*}$iteration_args \
         -output_drc $build_dir/route/reports/drc.rpt -verbose 1
 }
