@@ -711,10 +711,14 @@ every SRAM at 6 mW, against 3% of the supply on each rail.
 The core clock enters on the west edge and is carried east by a balanced
 trunk, with one balanced subtree for each cluster through its channel. The
 SRAM clock pins are balanced with the register leaves. The clock-tree stage
-does not yet build the trees this way: it builds one tree over every sink
-from the west pin and hangs each SRAM clock pin on the nearest leaf net, and
-the skew of that tree is 1.4 to 1.9 ns at the slow corner (runs a24 and
-a26). At the
+builds the tree differently: one tree from the west pin over the registers,
+the SRAM clock pins and the clock gates, in which each gate is split into
+copies of at most 8 registers that stand at leaf depth, and every early leaf
+is delayed to the latest by delay cells once the tree is legalized. On run
+a26's placement this tree has 0.57 ns of skew and at most 4.26 ns of
+insertion at the slow corner with estimated wires (run c3), against 1.46 ns
+and 5.33 ns for the tree builder's own tree. The routed layouts of runs a27
+and b03 still have the builder's tree. At the
 slow corner the tree of ``core_clk`` must reach every sink within 4.5 ns
 with at most 0.6 ns of skew, and the tree of ``fabric_clk`` within 2.0 ns
 with at most 0.3 ns. The skew budget is about 5% of the core period, and

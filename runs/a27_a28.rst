@@ -1,0 +1,156 @@
+Runs a27, a28, b03 and c1 to c3: detailed routing and the clock tree
+======================================================================
+
+These runs take the floorplan by data flow past global routing. Runs a27
+(revision A) and b03 (revision B) start from the clock-tree databases of
+runs a26 and b02, repair on the global routes and route in detail. Runs c1
+to c3 rework the clock-tree stage on run a26's placed database, and run a28
+repeats run a27 with the reworked tree.
+
+.. list-table:: What each run changed
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+   * - a27
+     - 89f6a99, then cbbbe28 and 7244053
+     - Run a26's clock tree, repair on the global routes (``ROUTE_REPAIR=1``),
+       detailed routing without an iteration bound, antenna repair, fill
+   * - b03
+     - 89f6a99, then cbbbe28 and 7244053
+     - The same for revision B, from run b02's clock tree
+   * - c1
+     - a522a98
+     - Reworked clock-tree stage on run a26's placement
+   * - c2, c3
+     - 3081d05, 31e83b8 (merged as 27efec9)
+     - Shared branch nets, balancing measured at the sinks, leaves moved out
+       of the full rows
+   * - a28
+     - 7244053
+     - Run a26's placement with the reworked clock tree, global routing with
+       repair
+
+Repair on the global routes
+---------------------------
+
+With the global routes' parasitics, repair took run a27 from -1.32 ns to
+-0.37 ns at the slow corner in 15.4 minutes, and revision B from -1.77 ns to
+-0.63 ns (b03). Hold stays met (0.222 ns slow, 0.050 ns fast in a27).
+
+.. list-table:: core_clk at the slow corner with global routes
+   :header-rows: 1
+
+   * - Run
+     - Before repair WNS (ns)
+     - After repair WNS (ns)
+     - TNS after (ns)
+     - Failing endpoints after
+     - Skew after (ns)
+   * - a27
+     - -1.323
+     - -0.369
+     - -24.3
+     - 194
+     - 1.377
+   * - b03
+     - -1.773
+     - -0.634
+     - -35.8
+     - 228
+     -
+
+Detailed routing
+----------------
+
+Run a27's global route overflowed by 68 (met3 34, met4 31, met2 3). The
+detailed router nevertheless reached no violations in 17 iterations and
+131 minutes on eight threads, while run b03 shared the machine::
+
+   iteration     0      1      2     3     4    5    6    7    8    9   10  11  12  13  14  15  16
+   violations 63791  41409  38672  7882  2300  970  611  505  354  229  102  21   8   7   7   7   0
+
+The last iterations cleared met1 shorts and spacing markers beside the
+SRAM pins, each in one routing window that took up to nine minutes.
+
+The stage then stopped. ``repair_antennas`` put diodes on the 875 nets over
+the antenna rule and could not legalize 69 of them (DPL-0036), and the
+routes were lost because the stage wrote its database only after the
+antenna rounds and fill. The detailed routing step now writes
+``route/detailed.odb`` as soon as routing ends, and antenna repair, fill and
+the outputs are a stage of their own (``flow/finish.tcl``, commit cbbbe28).
+Diodes that legalization cannot place, and diodes that abut a tie cell,
+are dropped, and their nets are left to the antenna report (commit
+7244053). On run a26's routed database this dropped 39 of 4,341 diodes
+on 870 nets. Runs a27 and b03 were routed again from their global routes
+with this flow.
+
+Clock-tree stage rework
+-----------------------
+
+The reworked stage of the earlier record (one tree, split clock gates,
+balanced leaves) stopped on run a26's database. Run c1 found the cause: the
+tree builder left the clock pin of one of 701 gate copies unconnected, and
+the balancing step failed on it (ODB-0440). Such a pin is now hung on the
+nearest leaf and reported. Run c1 then ran through, but with 1.25 ns of skew.
+
+Run c1's causes, from its sink arrivals:
+
+- Up to 92 raised gate copies landed on one branch net that the builder had
+  sized for 6 to 24 leaf buffers, which gave the fetch unit's gates 1.0 ns
+  of slew.
+- Leaves in the single rows beside the center column's row channel (y 544
+  and 647 um) had their delay cells pushed 100 to 200 um along the full rows
+  by legalization after they had been measured.
+- Balancing used fixed delays for its cells and overshot, since a delay
+  cell's slow output edge also slows the leaf behind it.
+
+Run c2 shares each branch net among copies of its driver (at most 12 loads
+within 300 um), measures each leaf at its sinks, learns what each delay
+chain adds, and legalizes the tree cells in every round. Run c3 moves the
+crowded leaves with their chains into the nearest channel.
+
+.. list-table:: core_clk on run a26's placed database, slow corner, estimated wires
+   :header-rows: 1
+
+   * - Stage
+     - Insertion (ns)
+     - Skew (ns)
+     - Typical clock-pin slew (ns)
+     - WNS after repair (ns)
+     - Tree cells
+   * - Tree builder's tree (a26)
+     - 3.88 to 5.33
+     - 1.46
+     -
+     - -0.07
+     -
+   * - c1
+     - 3.95 to 5.21
+     - 1.25
+     - 0.309
+     - -0.70
+     - 3,733
+   * - c2
+     - 3.67 to 4.47
+     - 0.81
+     - 0.132
+     - -0.049
+     - 2,898
+   * - c3
+     - 3.69 to 4.26
+     - 0.57
+     - 0.132
+     - -0.033
+     - 2,890
+
+Insertion and skew here include the 5% derates, which alone spread about
+0.4 ns at this latency. Without derates (the target check's method) c3's
+tree spans 4.09 to 4.30 ns, a skew of 0.21 ns, and 0.12 ns at the fast
+corner. Hold after repair is 0.071 ns at the fast corner. The margin to the
+skew budget is small: the smallest delay step (about 0.19 ns) leaves some
+leaves 0.09 ns off target, and 1,311 of 1,323 leaves carry a delay chain,
+because the target is the latest leaf. The tree raises utilization to 43.0%
+after the tree and 43.4% after repair (target check), against 42% within a
+point. Run a28 repeats c3 exactly (skew 0.573 ns before repair).
