@@ -154,3 +154,50 @@ leaves 0.09 ns off target, and 1,311 of 1,323 leaves carry a delay chain,
 because the target is the latest leaf. The tree raises utilization to 43.0%
 after the tree and 43.4% after repair (target check), against 42% within a
 point. Run a28 repeats c3 exactly (skew 0.573 ns before repair).
+
+Run a28: the reworked tree with global routes
+---------------------------------------------
+
+Run a28 builds the reworked tree on run a26's placement and routes it
+globally with repair. The tree meets its budgets with estimated wires, but
+the global routes spread it again, as they did on run a20's placement:
+
+.. list-table:: core_clk at the slow corner, runs a27 and a28
+   :header-rows: 1
+
+   * - Figure
+     - a27 (tree builder's tree)
+     - a28 (reworked tree)
+   * - Skew after the tree, estimated wires (ns)
+     - 1.46
+     - 0.571
+   * - Insertion after the tree (ns)
+     - 3.88 to 5.33
+     - 3.684 to 4.255
+   * - WNS after the tree's repair (ns)
+     - -0.07
+     - -0.033 (2 endpoints)
+   * - Global-route overflow
+     - 68 (met3 34, met4 31, met2 3)
+     - 42 (met3 19, met4 21, met2 2)
+   * - Wire length, global route (m)
+     - 5.09
+     - 5.16
+   * - WNS with global routes, before repair (ns)
+     - -1.323
+     - -1.433
+   * - Skew with global routes (ns)
+     - 1.447
+     - 0.975
+   * - WNS after repair on the global routes (ns)
+     - -0.369 (194 endpoints)
+     - -0.409 (211 endpoints)
+   * - Hold after repair, slow / fast (ns)
+     - 0.222 / 0.050
+     - 0.351 / 0.050
+
+The tree is balanced on estimated wires, and the global router takes its
+nets through the channels on longer paths than the estimate, so that the
+latest leaves grow by 0.5 ns and the earliest by 0.1 ns. The next step is to
+balance the tree again on the global routes' parasitics, before repair.
+Run a28 has not been routed in detail yet.

@@ -13,19 +13,23 @@ and a fabric clock of 50 MHz.
 
 ## Status
 
-The design is **not signed off**, and this version has no routed layout.
-Revision A was taken through every stage once on the first floorplan (run
-a15, signed off with `SIGNOFF OPEN` at commit 2628a6a), but that floorplan
-could not be routed. The floorplan is now split by data flow into a west
-voice cluster and an east mix cluster, and the RTL narrows the crossing of
-the center macro column to 73 nets (design review finding R17). Layouts of
-the new floorplan have been built through global routing (runs a19 to a26,
-run record "Runs a19 to a26 and b01, b02"), and revision B's too (runs b01
-and b02). Global-route overflow fell from 18,889 (run a15) to 68 (run a26),
-and revision B's from 4,520 to 181 (runs b01, b02). The detailed router's
-first pass over run a26 left 59,485 violations, against 119,400 on the first
-floorplan; its repair iterations were not run. Neither revision has been
-detail-routed to completion or signed off on the new floorplan.
+The design is **not signed off**. Revision A was taken through every stage
+once on the first floorplan (run a15, `SIGNOFF OPEN` at commit 2628a6a), but
+that floorplan could not be routed. The floorplan is now split by data flow
+into a west voice cluster and an east mix cluster, and the RTL narrows the
+crossing of the center macro column to 73 nets (design review finding R17).
+Global-route overflow fell from 18,889 (run a15) to 68 (runs a26, a27), and
+revision B's from 4,520 to 181 (runs b01, b02). With repair on the global
+routes, revision A's detailed route reached no router violations in 17
+iterations (run a27, 131 minutes), the first complete detailed route of the
+new floorplan. Its antenna repair then stopped the stage before the
+database was written; the flow now saves the routes first and drops diodes
+that cannot be legalized, and run a27 was routed again with it
+(@A27_STATUS@). Revision B (run b03) is being routed the same way. The
+reworked clock-tree stage meets the plan's skew and insertion budgets with
+estimated wires (run a28), but not yet with global routes. Run records
+"Runs a19 to a26 and b01, b02" and "Runs a27, a28, b03 and c1 to c3" hold
+the figures.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
 timing report, and each keeps the nine bench runs, coverage and the
