@@ -39,6 +39,21 @@ proc insert_diodes {report} {
         return 0
     }
     puts "Antenna repair left diodes that could not be legalized: $message"
+
+    # Route the diodes' nets again from new global routes
+    # The failed legalization also ends repair_antennas before it routes the diodes, and the
+    # router, which sees no violation on these nets, left every diode pin of run a27 unconnected.
+    set block [ord::get_db_block]
+    set diode_nets {}
+    foreach inst [$block getInsts] {
+        if {[string match ANTENNA_* [$inst getName]]} {
+            set net [[$inst findITerm DIODE] getNet]
+            if {$net ne "NULL"} {
+                dict set diode_nets [$net getName] 1
+            }
+        }
+    }
+    set ::diode_nets [dict keys $diode_nets]
     catch {check_placement -verbose -report_file $report}
     set handle [open $report]
     set names [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} [read $handle]]]
@@ -79,6 +94,25 @@ proc insert_diodes {report} {
     }
     puts "Dropped $abutting diodes beside tie cells"
     check_placement -verbose
+
+    global_route -start_incremental
+    set rerouted 0
+    foreach name $::diode_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match ANTENNA_* [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    global_route -end_incremental -allow_congestion
+    puts "Removed the wires of $rerouted nets with diodes, for the router to route again"
     return [expr {[llength $names] + $abutting}]
 }
 
