@@ -253,8 +253,10 @@ section Runs).
        assertions in every run; net count at every cut of the center column
        (185 of 630 met3 tracks in revision A, 185 of 502 in revision B) and
        the global routes of runs a20 to a26 and b02 (68 overflow in run a26
-       and 181 in run b02, from 18,889 in run a15); a route without overflow
-       is still open.
+       and 181 in run b02, from 18,889 in run a15); the detailed router
+       cleared run a27's overflow of 68 with no router violation (record
+       "Runs a27, a28, b03 and c1 to c3"), and a global route without
+       overflow is still open (42 in run a28).
    * - R18
      - Each outer column's north row channel carries two data edges (96 to 99
        nets), 73 to 75% of its met3 tracks in revision B, and taking the whole

@@ -86,6 +86,53 @@ are dropped, and their nets are left to the antenna report (commit
 on 870 nets. Runs a27 and b03 were routed again from their global routes
 with this flow.
 
+Run a27 routed again
+--------------------
+
+From the same global routes at commit cbbbe28, the detailed router again
+reached no violations after 17 iterations, the same sequence as above. The
+antenna round of commit 7244053 (``ANTENNA_ROUNDS=1``) found 875 nets over
+the rule, put about 4,300 diodes on them (up to nine on one net, stacked
+down a column by legalization), dropped 71 that found no site and one
+beside a tie cell, and the router's next pass reported no violation.
+
+A sign-off run of placement, routing, antenna and the timing checks on this
+layout (GDS streamed by ``flow/gds.py``, three corners, both modes) ended
+as follows::
+
+   PASS  placement    4 of 4 items passed
+   OPEN  antenna      875 nets break an antenna rule
+   FAIL  parasitics   1260 of 69445 loaded nets have no or partial parasitics
+   OPEN  routing      1260 of 69702 signal nets open: core_clk (ANTENNA_617/DIODE
+                      on li1 at 1460.040 648.720 um does not reach port core_clk) ...
+   OPEN  slack        setup/func/ss_100C_1v60: -0.68185 ns, u_core.u_pipeline.u_equalizer.mean[20]
+                      to u_core.u_pipeline.u_equalizer.table_slope[15]; 171 of 18358 endpoints miss
+                      hold/func/ff_n40C_1v95: -0.027678 ns, u_core.u_gain_loader.g_slot[0].words[134]
+                      to u_core.u_memory_arbiter.context2_din0[30] (SCD); 6 of 18352 endpoints miss
+   OPEN  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.54157 ns (at most 0.5),
+                      u_core.u_mix_output.mix_out_data[61] at 5.407, mean 4.865; 77 of 442 over
+                      slew/func/tt_025C_1v80: 263.01 ps (at most 150), one pin
+   OPEN  electrical   slew/func/ss_100C_1v60: 2173 pins over; worst u_mix_bank3.u_macro/din0[12] 3.091 ns
+                      capacitance/func/ss_100C_1v60: 76 pins over
+   PASS  corners, constrained, exceptions, sdc
+
+The goals check reported errors only because the run left out the bench,
+which measures the throughput figures; the die goals passed at 2,722 x
+1,701.25 um. The router's own checks found no short or spacing fault: the
+routing check failed on opens only.
+
+The opens are the diodes. ``repair_antennas`` stopped in legalization
+(DPL-0036) before it routed its diodes, the router saw no violation on these
+nets, and every diode pin stayed unconnected, so the antenna figures did
+not change. Commit 1d4fef9 reconnects the nets with diodes inside an
+incremental global route and removes their wires, so that the router routes
+them again. The port-skew miss lies on the mix output registers beside the
+mix channel, late on the tree builder's tree. The slew and capacitance
+misses have not been analysed yet, and no repair ran after routing.
+OpenROAD's own
+extraction of the same layout gave -0.484 ns of setup and -0.110 ns of hold
+at the fast corner, against sign-off's -0.682 ns and -0.028 ns.
+
 Clock-tree stage rework
 -----------------------
 

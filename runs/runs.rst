@@ -411,3 +411,43 @@ defines it.
      - 46.1% after placement
      - 59,734
      - ``a19_a26.rst``
+   * - c1 to c3
+     - clock-tree stage on run a26's placement
+     - -0.033 (c3)
+     - -0.048 (c3)
+     - 0.071 (fast, c3)
+     -
+     -
+     - 43.4% after the tree's repair (c3)
+     - 59,734
+     - ``a27_a28.rst``
+   * - a27
+     - detailed route, antenna round, sign-off run of layout and timing
+     - -0.682 (sign-off, extracted)
+     - -27.8
+     - -0.028 (fast)
+     - 68 (no router violation)
+     - 1,260 open nets from unrouted diodes
+     - 787,710 um2 of cells
+     - 59,734
+     - ``a27_a28.rst``
+   * - a28
+     - global route with the reworked tree
+     - -0.409 (after repair)
+     - -25.2
+     - 0.050 (fast)
+     - 42
+     - not routed
+     -
+     - 59,734
+     - ``a27_a28.rst``
+   * - b03
+     - global route with repair, revision B; detailed route unfinished
+     - -0.634 (after repair)
+     - -35.8
+     - 0.050 (fast)
+     - 181
+     - not finished
+     -
+     - 59,734
+     - ``a27_a28.rst``

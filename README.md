@@ -9,7 +9,7 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A after placement on the floorplan by data flow: voice cluster west, mix cluster east (run a26, placement density)](doc/placed_density.png)
+![Revision A routed on the floorplan by data flow: voice cluster west, mix cluster east (run a27, detailed routes on met1 to met4)](doc/routed_a27.png)
 
 ## Status
 
@@ -25,7 +25,7 @@ iterations (run a27, 131 minutes), the first complete detailed route of the
 new floorplan. Its antenna repair then stopped the stage before the
 database was written; the flow now saves the routes first and drops diodes
 that cannot be legalized, and run a27 was routed again with it
-(@A27_STATUS@). Revision B (run b03) is being routed the same way. The
+(the same 0 violations). Its antenna round then left the diodes unrouted, so that 1,260 nets are open and 875 stay over the antenna rule; a sign-off run of its placement, routing, antenna and timing gives setup -0.68 ns and hold -0.03 ns, and port registers up to 0.54 ns from the mean clock arrival. Revision B's detailed route (run b03) has not finished. The
 reworked clock-tree stage meets the plan's skew and insertion budgets with
 estimated wires (run a28), but not yet with global routes. Run records
 "Runs a19 to a26 and b01, b02" and "Runs a27, a28, b03 and c1 to c3" hold
@@ -70,24 +70,24 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Global routing of revision A still overflows where the west column's
-  data edges and row channels turn into the voice channel and beside the
-  port 0 control pins of `u_coeff`: 68 in run a26, mostly on met3 and
-  met4. Revision B overflows by 181 (run b02).
-- Clock trees miss the plan's budgets: `core_clk` skew 1.46 ns after the
-  tree and 1.45 ns with global routes at the slow corner (run a26), against
-  0.6 ns, and the tree is one tree from the west pin rather than a subtree
-  per cluster. This skew is most of the setup miss at global routing
-  (-1.32 ns before repair). A reworked clock-tree stage (one tree with
-  split clock gates and balanced leaves, commit a27bf66) gave 0.27 ns after
-  the tree and 0.50 ns with global routes on run a20's placed database, but
-  stopped with a Tcl error on run a26's, so it is not in the flow yet.
-- Placed setup misses its goal of -0.61 ns by 0.03 ns in revision A
-  (-0.64 ns, run a26); revision B meets it (-0.60 ns, run b02).
-- No detailed route, antenna repair, DRC, LVS, extracted timing, ECO or
-  sign-off run exists on the new floorplan. The misses that run a15's layout
-  showed on the first floorplan stay listed until a layout of the new one is
-  signed off.
+- Global routing still overflows a little: 68 in revision A with the tree
+  builder's tree (runs a26, a27), 42 with the reworked tree (run a28), and
+  181 in revision B (run b02), where the west column turns into the voice
+  channel and beside the port 0 control pins of `u_coeff`. The detailed
+  router cleared run a27's overflow.
+- The routed runs a27 and b03 have the tree builder's clock tree (skew 1.38
+  to 1.46 ns, insertion up to 5.45 ns at the slow corner, against 0.6 ns and
+  4.5 ns). The reworked clock-tree stage meets both budgets with estimated
+  wires (run a28: 0.571 ns, 3.68 to 4.26 ns) but not yet with global routes
+  (0.975 ns, up to 4.75 ns), and it raises utilization to about 43.4%.
+- Setup after repair on the global routes misses by 0.37 ns in revision A
+  and 0.63 ns in revision B (runs a27, b03). Placed setup misses its goal of
+  -0.61 ns by 0.03 ns in revision A (-0.64 ns, run a26); revision B meets it.
+- No ECO, DRC, LVS or whole sign-off run exists on the new floorplan yet,
+  for either revision. Run a27's routed layout has 1,260 open nets from unrouted antenna diodes, 875 nets over the antenna rule, 2,173 pins over the slew limit, setup -0.682 ns and hold -0.028 ns, and port registers up to 0.542 ns from the mean clock arrival (sign-off run of placement, routing, antenna and timing, record "Runs a27, a28, b03 and c1 to c3"). Commit 1d4fef9 routes the diodes' nets again; it has not finished a run yet.
+- `make signoff` builds both revisions and compares their pins, but its
+  layout is the routed database (`LAYOUT=route`); the ECO stage has not been
+  run on a routed layout of the new floorplan.
 - The met5 supply straps stop at the core, about 10 um inside the west and
   east edges, and the abstract blocks met5 over the whole outline; the chip's
   grid may need the straps taken to the edge (Narrows-AME integration notes).
@@ -106,21 +106,24 @@ built it. The bench figures come from `.ci/run` on a clean clone.
 | Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, 0b29c2e |
 | Bench, coverage, mutants | pass | pass | CI |
 | core_clk setup after placement | WNS at least -0.61 ns | -0.64 ns (A), -0.60 ns (B) | a26, b02, 4856ff7 |
-| core_clk setup after clock trees | 0 ns | -0.07 ns (14 endpoints), hold 0.259 / 0.018 ns (slow / fast, both modes) | a26, 4856ff7 |
+| core_clk setup after clock trees | 0 ns | -0.07 ns (14 endpoints), hold 0.259 / 0.018 ns (slow / fast, both modes); -0.033 ns with the reworked tree | a26 at 4856ff7; a28 at 7244053 |
+| core_clk setup after repair on the global routes | 0 ns | -0.369 ns (A, 194 endpoints), -0.634 ns (B, 228 endpoints), hold met | a27, b03 at 89f6a99 |
 | Utilization | 42% (A), 48% (B), within a point | 40.3% (A), 46.1% (B) after placement | a26, b02, 4856ff7 |
 | Highest cluster | about 60% | 47.2% (A), 52.2% (B), voice cluster | a26, b02, 4856ff7 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
-| Global-route overflow, revision A | none | 68 (18,889 on the first floorplan) | a26, 4856ff7 |
+| Global-route overflow, revision A | none | 68 with the tree builder's tree, 42 with the reworked tree (18,889 on the first floorplan) | a26, a27 at 89f6a99; a28 at 7244053 |
 | Global-route overflow, revision B | none | 181 | b02, 4856ff7 |
-| Clock skew, core_clk, slow corner | 0.6 ns | 1.46 ns after the tree (A), 1.42 ns (B) | a26, b02, 4856ff7 |
+| Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | Tree builder's tree: 1.46 ns after the tree (A), 1.42 ns (B). Reworked tree: 0.571 ns and 3.68 to 4.26 ns after the tree, 0.975 ns and up to 4.75 ns with global routes (A) | a26, b02 at 4856ff7; a28 at 7244053 |
 | Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
 | Pins of revision A and B | identical | 274 identical | floorplans, bd7691d |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um | floorplan |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, DRC, LVS, antenna, extracted timing | clean | not run on the new floorplan (run a15: 119,400 markers, 21 DRC rules, 1,983 shorts) | a15 |
+| Detailed route, revision A | no router violation | 0 after 17 iterations, 131 minutes on eight threads (run a15 on the first floorplan: 119,400 markers) | a27 at 89f6a99, again at cbbbe28 |
+| Antenna, opens, extracted timing | clean | 875 nets over the antenna rule, 1,260 nets open (unrouted diodes), setup -0.682 ns, hold -0.028 ns, port registers up to 0.542 ns from the mean, 2,173 slew pins (sign-off run, not whole) | a27, route at cbbbe28, antenna round at 7244053 |
+| DRC, LVS | clean | not run on the new floorplan (run a15: 21 DRC rules, 1,983 shorts) | a15 |
 
-The layout picture of revision B's placement is `doc/placed_density_revb.png`
-(run b02). The congestion maps and pictures of the first floorplan are
+Placement pictures are `doc/placed_density.png` (revision A, run a26) and
+`doc/placed_density_revb.png` (revision B, run b02). The congestion maps and pictures of the first floorplan are
 `doc/a15_congestion.svg` and `doc/routed.png` (run a15).
 
 ## Using the repository
