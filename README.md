@@ -25,7 +25,7 @@ iterations (run a27, 131 minutes), the first complete detailed route of the
 new floorplan. Its antenna repair then stopped the stage before the
 database was written; the flow now saves the routes first and drops diodes
 that cannot be legalized, and run a27 was routed again with it
-(the same 0 violations). Its antenna round then left the diodes unrouted, so that 1,260 nets are open and 875 stay over the antenna rule; a sign-off run of its placement, routing, antenna and timing gives setup -0.68 ns and hold -0.03 ns, and port registers up to 0.54 ns from the mean clock arrival. Revision B's detailed route (run b03) has not finished. The
+(the same 0 violations). Its antenna round then left the diodes unrouted, so that 1,260 nets are open and 875 stay over the antenna rule; a sign-off run of its placement, routing, antenna and timing gives setup -0.68 ns and hold -0.03 ns, and port registers up to 0.54 ns from the mean clock arrival. Revision B's detailed route (run b03) has not finished (159 violations after 15 iterations). The
 reworked clock-tree stage meets the plan's skew and insertion budgets with
 estimated wires (run a28), but not yet with global routes. Run records
 "Runs a19 to a26 and b01, b02" and "Runs a27, a28, b03 and c1 to c3" hold
@@ -84,7 +84,7 @@ Open (each in `signoff/pending` with its figure):
   and 0.63 ns in revision B (runs a27, b03). Placed setup misses its goal of
   -0.61 ns by 0.03 ns in revision A (-0.64 ns, run a26); revision B meets it.
 - No ECO, DRC, LVS or whole sign-off run exists on the new floorplan yet,
-  for either revision. Run a27's routed layout has 1,260 open nets from unrouted antenna diodes, 875 nets over the antenna rule, 2,173 pins over the slew limit, setup -0.682 ns and hold -0.028 ns, and port registers up to 0.542 ns from the mean clock arrival (sign-off run of placement, routing, antenna and timing, record "Runs a27, a28, b03 and c1 to c3"). Commit 1d4fef9 routes the diodes' nets again; it has not finished a run yet.
+  for either revision. Run a27's routed layout has 1,260 open nets from unrouted antenna diodes, 875 nets over the antenna rule, 2,173 pins over the slew limit, setup -0.682 ns and hold -0.028 ns, and port registers up to 0.542 ns from the mean clock arrival (sign-off run of placement, routing, antenna and timing, record "Runs a27, a28, b03 and c1 to c3"). Commit 1d4fef9 routes the diodes' nets again; its run (a27f) was at 178 router violations after eight iterations when these figures were written.
 - `make signoff` builds both revisions and compares their pins, but its
   layout is the routed database (`LAYOUT=route`); the ECO stage has not been
   run on a routed layout of the new floorplan.
