@@ -451,3 +451,13 @@ defines it.
      -
      - 59,734
      - ``a27_a28.rst``
+   * - a27f
+     - antenna round with the diodes' nets routed again; unfinished
+     -
+     -
+     -
+     -
+     - 178 router violations after eight iterations
+     -
+     - 59,734
+     - ``a27_a28.rst``
