@@ -24,6 +24,7 @@ set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* *
 
 # Keep tie cells one site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/antenna.tcl
 
 file mkdir $build_dir/eco/reports
 set block [ord::get_db_block]
@@ -73,6 +74,14 @@ remove_fillers
 lassign [layout_state $block] cells_before nets_before
 global_route -start_incremental
 
+# Bring the port registers back within sign-off's window of 0.5 ns around the mean clock arrival
+# In run a27 the mix output's registers under two branches of the tree arrived up to 0.59 ns after
+# the mean at the slow corner, while the others lay within -0.41 to +0.24 ns: their branch loses the
+# buffer two levels above the leaves, which its loads then share with their other branches.
+source flow/port_clocks.tcl
+advance_late_port_registers core_clk slow 0.35
+move_registers_off_branches 100
+
 # Repair slew and capacitance, then setup within 1,000 moves, then hold with 50 ps to spare in both modes at every corner
 set start [clock seconds]
 repair_design
@@ -86,17 +95,25 @@ if {[file exists [dict get $spef_files slow]]} {
 puts [format "Repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Legalize only new and resized cells, with every other cell locked where it is
+# The routed database holds its cells FIRM, which the legalizer also keeps in place: in a trial on run
+# a27's layout, 260 resized cells kept their places and overlapped their neighbours. Resized cells
+# are therefore set PLACED, and the others get their status back afterwards.
 set held {}
 foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED FIRM LOCKED}} continue
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        lappend held [list $inst $status]
+        $inst setPlacementStatus LOCKED
+    } else {
+        $inst setPlacementStatus PLACED
+    }
 }
 detailed_placement -max_displacement {1500 400}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
 }
 check_placement -verbose
 
@@ -139,7 +156,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    insert_diodes $build_dir/eco/reports/diodes_round$round.json
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
         -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
 }
@@ -178,6 +195,5 @@ puts "After the ECO, extracted"
 report_corners $build_dir/eco/reports/after.rpt
 
 # Report the port registers' clock arrivals against the mean, which sign-off holds within 0.5 ns
-source flow/port_clocks.tcl
 report_port_clocks core_clk $stage_corners 0.4 $build_dir/eco/reports/port_clocks.rpt
 report_design_area

@@ -1,0 +1,88 @@
+# Antenna repair on routed layouts of narrows_ame, for the finishing and ECO stages
+
+# Insert diodes on the nets over the antenna rule, and drop those that cannot be legalized
+# In runs a26 and a27, 36 and 69 diodes found no site within reach of their pins, beside the SRAMs and
+# in the full rows along the center column, and legalization stopped the stage (DPL-0036). Those nets
+# stay over the rule and are counted by the report after routing. One pass only, as the router's
+# routes are the source (GRT-0121): five passes put 4,341 diodes on 870 nets of run a26.
+proc insert_diodes {report} {
+    if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+        return 0
+    }
+    puts "Antenna repair left diodes that could not be legalized: $message"
+
+    # Route the diodes' nets again from new global routes
+    # The failed legalization also ends repair_antennas before it routes the diodes, and the
+    # router, which sees no violation on these nets, left every diode pin of run a27 unconnected.
+    set block [ord::get_db_block]
+    set diode_nets {}
+    foreach inst [$block getInsts] {
+        if {[string match ANTENNA_* [$inst getName]]} {
+            set net [[$inst findITerm DIODE] getNet]
+            if {$net ne "NULL"} {
+                dict set diode_nets [$net getName] 1
+            }
+        }
+    }
+    set ::diode_nets [dict keys $diode_nets]
+    catch {check_placement -verbose -report_file $report}
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} [read $handle]]]
+    close $handle
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+    }
+    puts "Dropped [llength $names] diodes that could not be legalized"
+
+    # Drop diodes that abut a tie cell, whose one-site padding repair's legalization does not keep
+    set site 460
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lappend ties [$inst getBBox]
+        }
+    }
+    set abutting 0
+    foreach inst [$block getInsts] {
+        if {![string match ANTENNA_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach tie $ties {
+            if {[$box yMin] == [$tie yMin] && [$box xMax] > [$tie xMin] - $site && [$box xMin] < [$tie xMax] + $site} {
+                foreach iterm [$inst getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $inst
+                incr abutting
+                break
+            }
+        }
+    }
+    puts "Dropped $abutting diodes beside tie cells"
+    check_placement -verbose
+
+    global_route -start_incremental
+    set rerouted 0
+    foreach name $::diode_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[string match ANTENNA_* [[$iterm getInst] getName]]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    global_route -end_incremental -allow_congestion
+    puts "Removed the wires of $rerouted nets with diodes, for the router to route again"
+    return [expr {[llength $names] + $abutting}]
+}
