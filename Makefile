@@ -168,7 +168,7 @@ $(DETAILED_DB): $(GLOBAL_ROUTE_DB) flow/route.tcl
 	ROUTE_STEP=detail $(OPENROAD_RUN) -log $(BUILD_DIR)/route/detail.log flow/route.tcl
 
 # Antenna repair, fill, outputs and extraction, kept apart so that the routes survive a failure here
-$(ROUTED_DB) $(ROUTED_DEF) &: $(DETAILED_DB) flow/finish.tcl flow/port_clocks.tcl
+$(ROUTED_DB) $(ROUTED_DEF) &: $(DETAILED_DB) flow/finish.tcl flow/antenna.tcl flow/port_clocks.tcl
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/route/finish.log flow/finish.tcl
 	PICTURE_DB=$(ROUTED_DB) xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -exit flow/pictures.tcl
 
@@ -178,13 +178,14 @@ ECO_DEF := $(BUILD_DIR)/eco/$(DESIGN).def
 
 eco: $(ECO_DB)
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
 
-# Layout that the GDS and the hand-off views are made from: route, or eco once an ECO is taken;
-# a stamp of the setting makes both again when it changes
-LAYOUT ?= route
+# Layout that the GDS, the hand-off views and sign-off are made from: eco (the default, the ECO's
+# layout) or route (the routed database before the ECO); a stamp of the setting makes both again
+# when it changes
+LAYOUT ?= eco
 LAYOUT_DB := $(if $(filter eco,$(LAYOUT)),$(ECO_DB),$(ROUTED_DB))
 LAYOUT_DEF := $(if $(filter eco,$(LAYOUT)),$(ECO_DEF),$(ROUTED_DEF))
 LAYOUT_STAMP := $(BUILD_DIR)/layout-$(LAYOUT).stamp

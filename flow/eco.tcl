@@ -148,7 +148,7 @@ puts "The ECO changed [dict size $touched] nets; removed the wires of $rewired"
 global_route -end_incremental -congestion_report_file $build_dir/eco/reports/congestion.rpt
 set_thread_count 8
 set start [clock seconds]
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
 
 # Repair antennas on the new routes, and route again, twice at most
@@ -157,7 +157,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     insert_diodes $build_dir/eco/reports/diodes_round$round.json
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    detailed_route \
         -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
 }
 set_thread_count 4

@@ -7,9 +7,9 @@ design = "design.json"
 # synthesis and about 97,000 instances routed, with taps, trees, repair buffers and fill
 patience = 3
 
-# Layout under sign-off: the routed database, or the ECO's (-D layout=eco/eco)
+# Layout under sign-off: the ECO's database, or the routed one before the ECO (-D layout=route/routed)
 [vars]
-layout = "route/routed"
+layout = "eco/eco"
 
 # The layout's database and its GDS
 [files]
