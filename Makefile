@@ -156,7 +156,7 @@ $(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route.tcl flow/common.tcl flow/regions.tcl $(
 route: $(ROUTED_DB)
 
 # ROUTE_ITERATIONS bounds the detailed router's repair iterations (empty: the router's own limit),
-# and ANTENNA_ROUNDS the antenna repairs after it (2). For experiments only, the scripts also read
+# and ANTENNA_ROUNDS the antenna repairs after it (1). For experiments only, the scripts also read
 # PLACE_DENSITY, PLACE_ROUTABILITY and CHANNEL_DENSITY (global placement), ROUTE_ADJUSTMENTS,
 # CLOCK_LAYERS, ROUTE_CUGR and ROUTE_CONGESTION_ITERATIONS (global routing); no stamp tracks them.
 ROUTE_ITERATIONS ?=
@@ -178,9 +178,20 @@ ECO_DEF := $(BUILD_DIR)/eco/$(DESIGN).def
 
 eco: $(ECO_DB)
 
+# ECO_ROUNDS rounds, each repairing with the parasitics that the round before extracted; the last
+# round's database, DEF, netlists and SPEF become the ECO's
+ECO_ROUNDS ?= 2
+
 $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl
 	@mkdir -p $(@D)
-	$(OPENROAD_RUN) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		ECO_ROUND=$$round $(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).def $(ECO_DEF)
+	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).v $(BUILD_DIR)/eco/$(DESIGN).v
+	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS)_power.v $(BUILD_DIR)/eco/$(DESIGN)_power.v
+	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).spef $(BUILD_DIR)/eco/$(DESIGN).spef
+	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).odb $(ECO_DB)
 
 # Layout that the GDS, the hand-off views and sign-off are made from: eco (the default, the ECO's
 # layout) or route (the routed database before the ECO); a stamp of the setting makes both again

@@ -3,7 +3,19 @@
 # Stage folder of the revision being built
 set build_dir [expr {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne "" ? $::env(BUILD_DIR) : "build/rev_a"}]
 
-read_db $build_dir/route/routed.odb
+# Round of the ECO: round 1 starts from the routed database and each later round from the round
+# before it, with the parasitics that that round extracted, so that the last repair sees the routes
+# of the first. Each round writes eco/roundN.odb and its DEF, netlists and SPEF.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 1}]
+set eco_dir $build_dir/eco
+set eco_stem $eco_dir/round$eco_round
+set reports $eco_dir/reports/round$eco_round
+if {$eco_round == 1} {
+    set eco_input $build_dir/route/routed.odb
+} else {
+    set eco_input $eco_dir/round[expr {$eco_round - 1}].odb
+}
+read_db $eco_input
 set stage_corners {slow fast}
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -26,19 +38,24 @@ set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* *
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/antenna.tcl
 
-file mkdir $build_dir/eco/reports
+file mkdir $reports
 set block [ord::get_db_block]
 
 # Read sign-off's parasitics of each corner, else the routing stage's extraction, else estimate them
 # Sign-off's files count only when they are newer than the routed database. The session itself must
 # not extract before the database is written, because extraction drops the router's patches.
+# A later round reads the extraction of the round before.
 set parasitics $build_dir/signoff/parasitics
 set spef_files [dict create slow $parasitics/ss_100C_1v60.spef fast $parasitics/ff_n40C_1v95.spef]
 foreach spef [dict values $spef_files] {
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/route/routed.odb]} {
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $eco_input]} {
         set spef_files [dict create slow $build_dir/route/$design.spef fast $build_dir/route/$design.spef]
         break
     }
+}
+if {$eco_round > 1} {
+    set previous $eco_dir/round[expr {$eco_round - 1}].spef
+    set spef_files [dict create slow $previous fast $previous]
 }
 if {[file exists [dict get $spef_files slow]]} {
     dict for {corner spef} $spef_files {
@@ -50,7 +67,7 @@ if {[file exists [dict get $spef_files slow]]} {
     estimate_parasitics -placement
 }
 puts "Before the ECO"
-report_corners $build_dir/eco/reports/before.rpt
+report_corners $reports/before.rpt
 
 # Record each cell's master and place, and each net's pins, to find what the repair changes
 proc layout_state {block} {
@@ -88,9 +105,9 @@ repair_design
 repair_timing -setup -max_iterations 1000 -verbose
 source flow/hold.tcl
 if {[file exists [dict get $spef_files slow]]} {
-    repair_hold_in_both_modes -out $build_dir/eco/hold -spef $spef_files
+    repair_hold_in_both_modes -out $eco_dir/hold_round$eco_round -spef $spef_files
 } else {
-    repair_hold_in_both_modes -out $build_dir/eco/hold
+    repair_hold_in_both_modes -out $eco_dir/hold_round$eco_round
 }
 puts [format "Repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
@@ -145,20 +162,20 @@ foreach name [dict keys $touched] {
 puts "The ECO changed [dict size $touched] nets; removed the wires of $rewired"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $build_dir/eco/reports/congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set_thread_count 8
 set start [clock seconds]
 detailed_route \
-    -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
+    -output_drc $reports/drc.rpt -verbose 1
 
 # Repair antennas on the new routes, and route again, twice at most
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
-    insert_diodes $build_dir/eco/reports/diodes_round$round.json
+    insert_diodes $reports/diodes_round$round.json
     detailed_route \
-        -output_drc $build_dir/eco/reports/drc.rpt -verbose 1
+        -output_drc $reports/drc.rpt -verbose 1
 }
 set_thread_count 4
 puts [format "ECO routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
@@ -170,30 +187,30 @@ check_placement -verbose
 check_supplies
 
 # Save the database, the DEF and the netlists before extraction
-write_db $build_dir/eco/eco.odb
-write_def $build_dir/eco/$design.def
-write_verilog $build_dir/eco/$design.v
-write_verilog -include_pwr_gnd $build_dir/eco/${design}_power.v
+write_db $eco_stem.odb
+write_def $eco_stem.def
+write_verilog $eco_stem.v
+write_verilog -include_pwr_gnd ${eco_stem}_power.v
 
 # Report the router's markers, antennas and timing after the ECO
 set markers 0
-if {[file exists $build_dir/eco/reports/drc.rpt]} {
-    set report [open $build_dir/eco/reports/drc.rpt]
+if {[file exists $reports/drc.rpt]} {
+    set report [open $reports/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
 puts "The ECO's routing left $markers DRC markers"
-set antenna_nets [check_antennas -report_file $build_dir/eco/reports/antenna.rpt]
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
 puts "$antenna_nets nets break the antenna rule"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco/$design.spef
+write_spef $eco_stem.spef
 foreach corner $stage_corners {
-    read_spef -corner $corner $build_dir/eco/$design.spef
+    read_spef -corner $corner $eco_stem.spef
 }
 puts "After the ECO, extracted"
-report_corners $build_dir/eco/reports/after.rpt
+report_corners $reports/after.rpt
 
 # Report the port registers' clock arrivals against the mean, which sign-off holds within 0.5 ns
-report_port_clocks core_clk $stage_corners 0.4 $build_dir/eco/reports/port_clocks.rpt
+report_port_clocks core_clk $stage_corners 0.4 $reports/port_clocks.rpt
 report_design_area

@@ -31,9 +31,10 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 
 source flow/antenna.tcl
 
-# Repair antennas that the detailed routes left, and route again, twice at most (ANTENNA_ROUNDS)
+# Repair antennas that the detailed routes left, and route again, once (ANTENNA_ROUNDS): the ECO's
+# rounds repair the rest. Run a27f took 875 nets to 108 in one round (57 minutes with its routing).
 set_thread_count 8
-for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 2]} {incr round} {
+for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 1]} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after detailed routing"
