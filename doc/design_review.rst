@@ -286,7 +286,12 @@ section Runs).
      - One row of capture and write registers is allowed along each center
        macro edge.
      - Setup at the slow corner on the SRAM read paths of the center macros
-       in the sign-off run
+       in the sign-off run: in the whole sign-off run of run a27f's routed
+       layout (record "Runs a27f and b03"), the read data into the capture
+       registers have 2.224 ns of slack for ``u_mix_bank3``, 0.425 ns for
+       ``u_context2`` and 1.057 ns for ``u_mix_bank0`` in func mode at the
+       slow corner, and the write ports 8.4 ns or more. These paths rest on
+       the SRAMs' typical-only timing views, so they are estimates.
    * - R21
      - The free area of the frozen outline is 1,878,629 um2, not 795,417 /
        0.42 = 1,893,850 um2, so the strip of one eighth of it is 86.91 um, not

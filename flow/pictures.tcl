@@ -34,5 +34,6 @@ if {$routed} {
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
     save_image -area $area -width 1600 $folder/routed.png
-    puts "Wrote $folder/routed.png"
+    save_image -area $area -width 900 $folder/routed_small.png
+    puts "Wrote $folder/routed.png and $folder/routed_small.png"
 }

@@ -137,12 +137,8 @@ Run a27f: diodes routed again
 -----------------------------
 
 Run a27f repeats the antenna round of commit 1d4fef9 on run a27's detailed
-routes. It again dropped 71 diodes that found no site and one beside a tie
-cell, then removed the wires of the 1,275 nets with diodes and routed them
-again. The router's iterations on those nets (15,109, 3,192, 2,655, 877, 576, 355, 185 and 178 violations after iterations 0 to 7) had not ended when
-this record was written, so it has no antenna, sign-off or timing figures
-yet. Revision B's detailed route (run b03) had 159 violations after 15
-iterations at the same time.
+routes. Its routing, its whole sign-off run and its ECO are in the record
+"Runs a27f and b03".
 
 Clock-tree stage rework
 -----------------------

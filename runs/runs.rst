@@ -30,7 +30,7 @@ defines it.
      -
      - 412,423 um2 at 5
      - 48,722 at 5
-     - ``trial_synthesis.rst``
+     - "Trial synthesis and the choice of MULTIPLIERS"
    * - a01
      - synthesis
      -
@@ -40,7 +40,7 @@ defines it.
      -
      - 414,028 um2
      - 48,406
-     - ``a01_synthesis.rst``
+     - "Run a01"
    * - a02
      - floorplan, region budget
      -
@@ -50,7 +50,7 @@ defines it.
      -
      - 60% limit broken by the plan's zones
      - 48,406
-     - ``a02_region_budget.rst``
+     - "Run a02"
    * - P1
      - detailed placement
      - -19.81
@@ -60,7 +60,7 @@ defines it.
      - not routed
      - 54.4% (41.1% after global placement)
      - 48,406
-     - ``placement_first.rst``
+     - "First placement of the full design"
    * - a03
      - detailed placement
      - -20.39
@@ -70,7 +70,7 @@ defines it.
      - not routed
      - 54.4% (41.1% after global placement)
      - 48,406
-     - ``a03_placement.rst``
+     - "Run a03"
    * - P2
      - detailed placement
      - -8.53
@@ -80,7 +80,7 @@ defines it.
      - not routed
      - 59.3% (47.6% after global placement)
      - 56,643
-     - ``placement_second.rst``
+     - "Second placement"
    * - a04
      - detailed placement
      - -8.53
@@ -90,7 +90,7 @@ defines it.
      - not routed
      - 59.4% (47.7% after global placement)
      - 56,643
-     - ``a04_placement.rst``
+     - "Run a04"
    * - a05
      - floorplan, region budget
      -
@@ -100,7 +100,7 @@ defines it.
      -
      - 47.9% before repair; 60% limit broken by every zone plan
      - 56,809
-     - ``a05_region_budget.rst``
+     - "Run a05"
    * - a06
      - floorplan check on a bad DEF and on a04
      -
@@ -110,7 +110,7 @@ defines it.
      -
      - region limit the only fault on a04
      -
-     - ``a06_floorplan_check.rst``
+     - "Run a06"
    * - a07
      - detailed placement
      - -8.06
@@ -120,7 +120,7 @@ defines it.
      - not routed
      - 59.7% (47.6% after global placement)
      - 56,809
-     - ``a07_placement.rst``
+     - "Run a07"
    * - a08
      - detailed placement
      - -4.85
@@ -130,7 +130,7 @@ defines it.
      - not routed
      - 42.8% (35.2% after global placement)
      - 57,887
-     - ``a08_placement.rst``
+     - "Run a08"
    * - a09
      - detailed placement
      - -4.61
@@ -140,7 +140,7 @@ defines it.
      - not routed
      - 44.3% (36.7% after global placement)
      - 57,577
-     - ``a09_a10_placement.rst``
+     - "Runs a09 and a10"
    * - a10
      - detailed placement
      - -4.81
@@ -150,7 +150,7 @@ defines it.
      - not routed
      - 45.1% (37.3% after global placement)
      - 58,309
-     - ``a09_a10_placement.rst``
+     - "Runs a09 and a10"
    * - a11
      - detailed placement
      - -5.17
@@ -160,7 +160,7 @@ defines it.
      - not routed
      - 45.5% (37.6% after global placement)
      - 58,595
-     - ``a11_placement.rst``
+     - "Run a11"
    * - a11 CTS
      - clock trees and timing repair
      - -0.28
@@ -170,7 +170,7 @@ defines it.
      - not routed
      - 
      - 58,595
-     - ``a11_route.rst``
+     - "Run a11 after placement"
    * - a11 GRT
      - global route, antenna repair
      - -5.24
@@ -180,7 +180,7 @@ defines it.
      - not routed
      - 
      - 58,595
-     - ``a11_route.rst``
+     - "Run a11 after placement"
    * - a12
      - detailed placement
      - -4.83
@@ -190,7 +190,7 @@ defines it.
      - not routed
      - 45.5% (37.6% after global placement)
      - 58,667
-     - ``a12_placement.rst``
+     - "Run a12"
    * - a13
      - detailed placement
      - -3.78
@@ -200,7 +200,7 @@ defines it.
      - not routed
      - 44.5% (37.5% after global placement)
      - 58,595
-     - ``a13.rst``
+     - "Run a13"
    * - a13 CTS
      - clock trees and timing repair
      - 0.00
@@ -210,7 +210,7 @@ defines it.
      - not routed
      -
      - 58,595
-     - ``a13.rst``
+     - "Run a13"
    * - a13 GRT
      - global route
      - -1.34
@@ -220,7 +220,7 @@ defines it.
      - not routed
      -
      - 58,595
-     - ``a13.rst``
+     - "Run a13"
    * - a13 DRT
      - detailed route, 4 iterations, stopped
      -
@@ -230,7 +230,7 @@ defines it.
      - 134,754 after iteration 2
      -
      - 58,595
-     - ``a13.rst``
+     - "Run a13"
    * - a14
      - clock trees and timing repair
      - -0.27
@@ -240,7 +240,7 @@ defines it.
      - not routed
      - 45.2% (37.5% after global placement)
      - 58,667
-     - ``a14.rst``
+     - "Run a14"
    * - a15
      - detailed placement
      - -2.98
@@ -250,7 +250,7 @@ defines it.
      - not routed
      - 45.9% (37.5% after global placement)
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a15 CTS
      - clock trees and timing repair
      - -0.19
@@ -260,7 +260,7 @@ defines it.
      - not routed
      - 48.2% (with the trees)
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a15 GRT
      - global route, reserve 0.45 / 0.35
      - -3.17
@@ -270,7 +270,7 @@ defines it.
      - not routed
      -
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a15 g1
      - global route, reserve 0.25 / 0.2
      - -2.51
@@ -280,7 +280,7 @@ defines it.
      - not routed
      -
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a15 DRT
      - detailed route, first pass only
      - -2.89
@@ -290,7 +290,7 @@ defines it.
      - 119,400 after the first pass, 907 antenna nets
      - 48.2% (the tree's cells; fill left out)
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a16
      - global route, routability-driven placement
      - -3.48
@@ -300,7 +300,7 @@ defines it.
      - not routed
      - 46.8% after placement
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a17
      - global route, placement density 0.55
      - -2.12
@@ -310,7 +310,7 @@ defines it.
      - not routed
      - 47.2% after placement
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a18
      - global route, outline 2,740 x 1,712.5 um
      - -6.29
@@ -320,7 +320,7 @@ defines it.
      - not routed
      - 39.5% after placement
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a18 g1
      - global route, reserve 0.25 / 0.2
      - -4.73
@@ -330,7 +330,7 @@ defines it.
      - not routed
      -
      - 58,595
-     - ``a15.rst``
+     - "Runs a15 to a17"
    * - a19
      - global route, floorplan by data flow, netlist of a15
      - -1.89
@@ -340,7 +340,7 @@ defines it.
      - not routed
      - 39.1% after placement
      - 58,595
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - a20
      - global route, gain loader and narrow crossing
      - -1.03
@@ -350,7 +350,7 @@ defines it.
      - not routed
      - 39.6% after placement
      - 59,393
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - a21
      - detailed placement, synthesis buffers removed, setup repair
      - -1.21
@@ -360,7 +360,7 @@ defines it.
      - not routed
      - 39.7% after placement
      - 59,393
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - a22
      - global route, west strip 32 um
      - -5.10 (before repair)
@@ -370,7 +370,7 @@ defines it.
      - not routed
      - 39.9% after placement
      - 59,395
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - a24
      - global route, context path fixes, reserve 0.15
      - -5.09 (before repair)
@@ -380,7 +380,7 @@ defines it.
      - not routed
      - 40.0% after placement
      - 59,734
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - a26
      - global route, west row channels at 40%
      - -1.32 (no repair)
@@ -390,7 +390,7 @@ defines it.
      - first pass only, see record
      - 40.3% after placement
      - 59,734
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - b01
      - global route, revision B
      -
@@ -400,7 +400,7 @@ defines it.
      - not routed
      - 45.7% after placement
      - 59,423
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - b02
      - global route, revision B, west row channels at 40%
      - -1.77 (no repair)
@@ -410,7 +410,7 @@ defines it.
      - not routed
      - 46.1% after placement
      - 59,734
-     - ``a19_a26.rst``
+     - "Runs a19 to a26 and b01, b02"
    * - c1 to c3
      - clock-tree stage on run a26's placement
      - -0.033 (c3)
@@ -420,7 +420,7 @@ defines it.
      -
      - 43.4% after the tree's repair (c3)
      - 59,734
-     - ``a27_a28.rst``
+     - "Runs a27, a28, b03 and c1 to c3"
    * - a27
      - detailed route, antenna round, sign-off run of layout and timing
      - -0.682 (sign-off, extracted)
@@ -430,7 +430,7 @@ defines it.
      - 1,260 open nets from unrouted diodes
      - 787,710 um2 of cells
      - 59,734
-     - ``a27_a28.rst``
+     - "Runs a27, a28, b03 and c1 to c3"
    * - a28
      - global route with the reworked tree
      - -0.409 (after repair)
@@ -440,7 +440,7 @@ defines it.
      - not routed
      -
      - 59,734
-     - ``a27_a28.rst``
+     - "Runs a27, a28, b03 and c1 to c3"
    * - b03
      - global route with repair, revision B; detailed route unfinished
      - -0.634 (after repair)
@@ -450,14 +450,14 @@ defines it.
      - not finished
      -
      - 59,734
-     - ``a27_a28.rst``
+     - "Runs a27, a28, b03 and c1 to c3"
    * - a27f
-     - antenna round with the diodes' nets routed again; unfinished
-     -
-     -
-     -
-     -
-     - 178 router violations after eight iterations
-     -
-     - 59,734
-     - ``a27_a28.rst``
+     - antenna round with the diodes' nets routed again, whole sign-off run
+     - -0.726 (sign-off)
+     - -28.9
+     - -0.025 (fast)
+     - 68
+     - 0 router, 1 DRC (npc.2), LVS clean
+     - 43.7%
+     - 59,725
+     - "Runs a27f and b03"

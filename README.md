@@ -9,27 +9,45 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A routed on the floorplan by data flow: voice cluster west, mix cluster east (run a27, detailed routes on met1 to met4)](doc/routed_a27.png)
+![Revision A routed on the floorplan by data flow, voice cluster west and mix cluster east (run a27f, routed layout with its antenna diodes, made by flow/pictures.tcl)](doc/routed_a27f.png)
 
 ## Status
 
-The design is **not signed off**. Revision A was taken through every stage
-once on the first floorplan (run a15, `SIGNOFF OPEN` at commit 2628a6a), but
-that floorplan could not be routed. The floorplan is now split by data flow
-into a west voice cluster and an east mix cluster, and the RTL narrows the
-crossing of the center macro column to 73 nets (design review finding R17).
-Global-route overflow fell from 18,889 (run a15) to 68 (runs a26, a27), and
-revision B's from 4,520 to 181 (runs b01, b02). With repair on the global
-routes, revision A's detailed route reached no router violations in 17
-iterations (run a27, 131 minutes), the first complete detailed route of the
-new floorplan. Its antenna repair then stopped the stage before the
-database was written; the flow now saves the routes first and drops diodes
-that cannot be legalized, and run a27 was routed again with it
-(the same 0 violations). Its antenna round then left the diodes unrouted, so that 1,260 nets are open and 875 stay over the antenna rule; a sign-off run of its placement, routing, antenna and timing gives setup -0.68 ns and hold -0.03 ns, and port registers up to 0.54 ns from the mean clock arrival. Revision B's detailed route (run b03) has not finished (159 violations after 15 iterations). The
-reworked clock-tree stage meets the plan's skew and insertion budgets with
-estimated wires (run a28), but not yet with global routes. Run records
-"Runs a19 to a26 and b01, b02" and "Runs a27, a28, b03 and c1 to c3" hold
-the figures.
+The design is **not signed off**. Revision A has its first complete layout
+on the floorplan by data flow (run a27f): detailed routes without a
+router violation, diodes routed, fill, and a whole `signoff run` of it at
+commit 453e16f (configuration and constraints as at 1d4fef9) ends
+`SIGNOFF FAIL`. Revision B is still in detailed routing (run b03). The
+figures below come from that sign-off run unless a row says otherwise, and
+the run record "Runs a27f and b03" gives the report lines.
+
+Passed in the sign-off run of run a27f: lock, design, bench, coverage,
+mutants, gate-level simulation, size, equivalence, structure, crossings,
+placement, macros, grid, power (162.3 mW at the typical corner on the
+workload), IR drop (0.053%), corners, SDC, constrained and exceptions. The
+routing (no open, no short, no rule fault), LVS (241,396 instances, 70,327
+nets and 276 ports compared) and parasitics items all passed too; those
+checks reported failure only because their pending rows were still listed,
+and the rows are now removed.
+
+Still missed, each in `signoff/pending` with its figure:
+
+| Check | Run a27f's figure | Cause, and what is done about it |
+|---|---|---|
+| `drc` | one npc.2 marker at (1017.60, 123.50) um | An `o21ai_0` abuts an `and2_0` (the kit's npc spacing at the cell edge); not yet fixed |
+| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds take the rest |
+| `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO repairs both |
+| `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO takes out the branch buffer above the late registers and moves the far register onto a leaf |
+| `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | No repair after routing yet; the ECO found 388 slew and 85 capacitance violations to repair |
+| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Not run on this netlist before; synthesis renames or merges registers of the gain loader and pipeline, under study |
+| `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
+
+The ECO stage (`make eco`) ran on run a27f's layout. Its repair ended at
+-0.074 ns of setup in its own estimate, with hold repaired in both modes
+at three corners, but routing the 2,195 changed nets was still converging
+(6,276 router violations after seven iterations) when this was written, so
+it has no sign-off figures. Revision B's detailed route (run b03) was also
+still running. Release 1.0 is not declared.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
 timing report, and each keeps the nine bench runs, coverage and the
@@ -42,7 +60,7 @@ throughput goals passing:
 | ee04165 | Context store words selected a cycle ahead | Run a23: -0.96 ns into `context2_din0` |
 | 0b29c2e | Context ports follow the engine while it holds the port | Run a24: -1.17 ns through the store mask |
 
-Synthesis gives 59,734 cells, against 48,722 at trial synthesis with five
+Synthesis gives 59,725 cells, against 48,722 at trial synthesis with five
 multipliers (the size that the records compare against; the plan's 38,000
 was an estimate).
 
@@ -55,76 +73,83 @@ Closed:
   `bench_four_pass_frame_cycles` 199,879 against 218,666).
 - Mutant survivor 93 is proved equivalent by `make formal` (k-induction),
   with every assumption checked by an assertion in every bench run.
-- Flip-flops keep their registers' names, so the `rtl` check finds no
-  differing or unmatched register (global-placement database).
-- Shift mode has its own exceptions for the resets and crossings, and hold
-  is repaired in both modes at the slow, typical and fast corners.
+- Shift mode has its own exceptions for the resets and crossings, and the
+  `sdc`, `constrained` and `exceptions` checks pass on run a27f's layout.
 - Floorplan by data flow for both revisions, with `make budget`, pins in the
   hub's order beside their logic and identical in both revisions
   (`scripts/compare_pins.py`), hard blockages over the center row channels,
   and buffers moved off macro jumps (`make check-detours`).
+- Revision A's routed layout (run a27f) passes routing, LVS, parasitics,
+  IR drop and power, and has one DRC marker.
 - Each revision builds into its own folder (`REVISION=A` or `B`), with its
   own sign-off configuration. `make handoff` writes the GDS, LEF, Liberty and
   SPEF for each corner, the netlist, the SDC for each mode and the south pin
-  order (exercised on run a15's layout).
+  order (exercised on run a15's layout, not yet on the new floorplan).
 
-Open (each in `signoff/pending` with its figure):
+Open besides the sign-off items above (each in `signoff/pending`):
 
-- Global routing still overflows a little: 68 in revision A with the tree
-  builder's tree (runs a26, a27), 42 with the reworked tree (run a28), and
-  181 in revision B (run b02), where the west column turns into the voice
-  channel and beside the port 0 control pins of `u_coeff`. The detailed
-  router cleared run a27's overflow.
-- The routed runs a27 and b03 have the tree builder's clock tree (skew 1.38
-  to 1.46 ns, insertion up to 5.45 ns at the slow corner, against 0.6 ns and
-  4.5 ns). The reworked clock-tree stage meets both budgets with estimated
-  wires (run a28: 0.571 ns, 3.68 to 4.26 ns) but not yet with global routes
-  (0.975 ns, up to 4.75 ns), and it raises utilization to about 43.4%.
-- Setup after repair on the global routes misses by 0.37 ns in revision A
-  and 0.63 ns in revision B (runs a27, b03). Placed setup misses its goal of
-  -0.61 ns by 0.03 ns in revision A (-0.64 ns, run a26); revision B meets it.
-- No ECO, DRC, LVS or whole sign-off run exists on the new floorplan yet,
-  for either revision. Run a27's routed layout has 1,260 open nets from unrouted antenna diodes, 875 nets over the antenna rule, 2,173 pins over the slew limit, setup -0.682 ns and hold -0.028 ns, and port registers up to 0.542 ns from the mean clock arrival (sign-off run of placement, routing, antenna and timing, record "Runs a27, a28, b03 and c1 to c3"). Commit 1d4fef9 routes the diodes' nets again; its run (a27f) was at 178 router violations after eight iterations when these figures were written.
-- `make signoff` builds both revisions and compares their pins, but its
-  layout is the routed database (`LAYOUT=route`); the ECO stage has not been
-  run on a routed layout of the new floorplan.
+- Global routing still overflows a little: 68 in revision A (runs a26,
+  a27), 42 with the reworked clock tree (run a28), and 181 in revision B
+  (run b02). The detailed router clears it.
+- The routed layouts have the tree builder's clock tree (skew 1.12 ns in
+  run a27f's sign-off run, insertion up to 5.75 ns at the slow corner in
+  OpenROAD's extraction, against the plan's 0.6 ns and 4.5 ns). The reworked
+  tree meets both with estimated wires (run a28) but not yet with global
+  routes, and it raises utilization to about 43.4%.
+- Placed setup misses its goal of -0.61 ns by 0.03 ns in revision A (-0.64
+  ns, run a26); the RTL change of the named long paths that this calls for
+  has not been made.
+- Revision B has no routed layout yet, and `make signoff` from a clean
+  checkout, which builds both revisions with the ECO, has not been run
+  through.
 - The met5 supply straps stop at the core, about 10 um inside the west and
-  east edges, and the abstract blocks met5 over the whole outline; the chip's
-  grid may need the straps taken to the edge (Narrows-AME integration notes).
+  east edges; the chip's grid may need the straps taken to the edge
+  (Narrows-AME integration notes).
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
 Each figure names its run (run record in `runs/`) and the commit whose flow
-built it. The bench figures come from `.ci/run` on a clean clone.
+built it. The bench figures come from the sign-off run of run a27f and from
+`.ci/run` on a clean clone.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells (size figure) | 48,722 at trial synthesis, 76,000 ceiling | 59,734 | synthesis, 0b29c2e |
-| 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, 0b29c2e |
-| Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, 0b29c2e |
-| Bench, coverage, mutants | pass | pass | CI |
+| Cells (size figure) | 48,722 at trial synthesis, 76,000 ceiling | 59,725 | synthesis, 0b29c2e |
+| 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, a27f sign-off run |
+| Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, a27f sign-off run |
+| Bench, coverage, mutants, gate-level simulation | pass | pass | a27f sign-off run, 453e16f |
 | core_clk setup after placement | WNS at least -0.61 ns | -0.64 ns (A), -0.60 ns (B) | a26, b02, 4856ff7 |
-| core_clk setup after clock trees | 0 ns | -0.07 ns (14 endpoints), hold 0.259 / 0.018 ns (slow / fast, both modes); -0.033 ns with the reworked tree | a26 at 4856ff7; a28 at 7244053 |
-| core_clk setup after repair on the global routes | 0 ns | -0.369 ns (A, 194 endpoints), -0.634 ns (B, 228 endpoints), hold met | a27, b03 at 89f6a99 |
-| Utilization | 42% (A), 48% (B), within a point | 40.3% (A), 46.1% (B) after placement | a26, b02, 4856ff7 |
+| core_clk setup after repair on the global routes | 0 ns | -0.369 ns (A), -0.634 ns (B), hold met | a27, b03 at 89f6a99 |
+| core_clk setup, routed, sign-off | 0 ns at every corner | -0.726 ns at the slow corner, 2.478 ns at typical, 3.390 ns at fast | a27f sign-off run |
+| Hold, routed, sign-off | 0 ns at every corner, both modes | -0.025 ns at fast, -0.018 ns at typical, 0.114 ns at slow | a27f sign-off run |
+| Utilization | 42% (A), 48% (B), within a point | 40.3% (A), 46.1% (B) after placement; routed cell area 787,713 um2 (A) | a26, b02 at 4856ff7; a27f |
 | Highest cluster | about 60% | 47.2% (A), 52.2% (B), voice cluster | a26, b02, 4856ff7 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
 | Global-route overflow, revision A | none | 68 with the tree builder's tree, 42 with the reworked tree (18,889 on the first floorplan) | a26, a27 at 89f6a99; a28 at 7244053 |
 | Global-route overflow, revision B | none | 181 | b02, 4856ff7 |
-| Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | Tree builder's tree: 1.46 ns after the tree (A), 1.42 ns (B). Reworked tree: 0.571 ns and 3.68 to 4.26 ns after the tree, 0.975 ns and up to 4.75 ns with global routes (A) | a26, b02 at 4856ff7; a28 at 7244053 |
+| Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | 1.117 ns (sign-off figure, routed); reworked tree 0.571 ns and 3.68 to 4.26 ns with estimated wires, 0.975 ns with global routes | a27f; a28 at 7244053 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.591 ns at the slow corner | a27f sign-off run |
+| Clock-pin slew, typical | 150 ps | 294 ps (one pin) | a27f sign-off run |
 | Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
 | Pins of revision A and B | identical | 274 identical | floorplans, bd7691d |
-| Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um | floorplan |
+| Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a27f sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 after 17 iterations, 131 minutes on eight threads (run a15 on the first floorplan: 119,400 markers) | a27 at 89f6a99, again at cbbbe28 |
-| Antenna, opens, extracted timing | clean | 875 nets over the antenna rule, 1,260 nets open (unrouted diodes), setup -0.682 ns, hold -0.028 ns, port registers up to 0.542 ns from the mean, 2,173 slew pins (sign-off run, not whole) | a27, route at cbbbe28, antenna round at 7244053 |
-| DRC, LVS | clean | not run on the new floorplan (run a15: 21 DRC rules, 1,983 shorts) | a15 |
+| Detailed route, revision A | no router violation | 0 (17 iterations, then 14 more for the diodes' nets) | a27 at cbbbe28, a27f at 1d4fef9 |
+| Routing opens and shorts, parasitics | none | none | a27f sign-off run |
+| Antenna | none | 108 nets | a27f sign-off run |
+| DRC (kit's deck) | clean | one npc.2 marker (run a15 on the first floorplan: 21 rules) | a27f sign-off run |
+| LVS | clean | clean | a27f sign-off run |
+| Slew and capacitance, slow corner | none | 2,467 slew pins, 84 capacitance pins | a27f sign-off run |
+| IR drop, power | 3% | 0.053%, 162.3 mW at typical on the workload | a27f sign-off run |
+| `rtl` | pass | fail: 546 registers, four SRAM write enables | a27f sign-off run |
 
-Placement pictures are `doc/placed_density.png` (revision A, run a26) and
-`doc/placed_density_revb.png` (revision B, run b02). The congestion maps and pictures of the first floorplan are
-`doc/a15_congestion.svg` and `doc/routed.png` (run a15).
+The layout pictures are `doc/routed_a27f.png` (revision A, run a27f),
+`doc/placed_density.png` (revision A, run a26) and
+`doc/placed_density_revb.png` (revision B, run b02). The congestion maps and
+pictures of the first floorplan are `doc/a15_congestion.svg` and
+`doc/routed.png` (run a15).
 
 ## Using the repository
 
@@ -152,12 +177,12 @@ shared.
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, scan chains, layers |
 | `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
 | `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
-| `make route-global`, `make route` | Global routing with repair on the global routes, then detailed routing, antenna repair and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna repairs) |
-| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); timing ECO on the routed database |
+| `make route-global`, `make route` | Global routing with repair on the global routes, then detailed routing, one antenna round and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna rounds) |
+| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (2), each repairing clock branches, slew, capacitance, setup and hold on the round before's extraction and routing the changed nets |
 | `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, and buffer nets across macros |
 | `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
 | `make formal` | Proof that mutant survivor 93 is equivalent |
-| `make signoff` | For each revision, the whole `signoff run` on its layout and GDS (`LAYOUT=eco` for the ECO's) and its own checks, then the comparison of both layouts' pins; fails if any part fails. `make signoff-revision REVISION=B` does one revision |
+| `make signoff` | For each revision, the whole `signoff run` on its layout and GDS (the ECO's by default, `LAYOUT=route` for the routed database before it) and its own checks, then the comparison of both layouts' pins; fails if any part fails. `make signoff-revision REVISION=B` does one revision |
 | `make outline` | Cell area, free area, the outline that gives 42% at 1.6 to 1, and revision B's strip, from the layout |
 | `python3 model/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 model/schedule.py check` | Checks the multiplier schedules for 5, 6 and 7 |
