@@ -103,6 +103,19 @@ Revision B's detailed route (b03)
 
 B03_PENDING
 
+Hand-off views of run a27f
+--------------------------
+
+The hand-off views were built from run a27f's routed layout, each step of
+``flow/views.tcl`` in a session of its own (``VIEWS_DB`` set to the routed
+database, seven minutes in all): the abstract LEF, both netlists, the south
+pin order (254 pins, ``ahb_hsel`` first at x = 275.310 um), SPEF and a
+Liberty timing model for each corner, and the SDC of each mode. The Liberty
+check of ``make check-handoff`` passed for all three corners (each names all
+274 signal pins). The clock-to-output of ``mix_out_valid`` is 5.58, 3.11
+and 2.03 ns in the slow, typical and fast views, so no view carries another
+corner's delays. The views come from the layout before the ECO.
+
 Sign-off run of the routed layout (a27f)
 ----------------------------------------
 

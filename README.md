@@ -84,7 +84,8 @@ Closed:
 - Each revision builds into its own folder (`REVISION=A` or `B`), with its
   own sign-off configuration. `make handoff` writes the GDS, LEF, Liberty and
   SPEF for each corner, the netlist, the SDC for each mode and the south pin
-  order (exercised on run a15's layout, not yet on the new floorplan).
+  order; built from run a27f's routed layout, with the Liberty check
+  passing at all three corners.
 
 Open besides the sign-off items above (each in `signoff/pending`):
 
