@@ -64,6 +64,25 @@ proc insert_diodes {report} {
         }
     }
     puts "Dropped $abutting diodes beside tie cells"
+
+    # Drop diodes that still overlap a cell
+    # The report names only one cell of an overlapping pair, which in run b03 was a clock buffer and
+    # not the diode on it, so the pairs are read from the verbose listing.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        tee -variable listing -quiet {catch {check_placement -verbose}}
+        set overlapping [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} \
+            [join [regexp -all -inline -line {^.* overlaps .*$} $listing] \n]]]
+        if {![llength $overlapping]} break
+        foreach name $overlapping {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+        }
+        puts "Dropped [llength $overlapping] diodes that overlap a cell"
+    }
     check_placement -verbose
 
     global_route -start_incremental
