@@ -23,10 +23,18 @@ foreach folder [dict get $design inc] {
 yosys read_slang --keep-hierarchy --top $top {*}$include_args {*}[dict get $design files]
 yosys hierarchy -check -top $top
 
+# Convert processes
+yosys proc
+
+# Map each array to one register a word
+# Left to synth, the three writes of a delay line such as gain_flight_word share one port, and the
+# memory is widened into a single word 0, so that words 1 and 2 lose their own names.
+yosys memory_collect
+yosys memory_map
+
 # Keep the flip-flops of registers marked keep, so that their copies survive
 # opt_merge. The attribute on a wire alone does not stop the merge. Registers
 # with an asynchronous reset come from read_slang as $aldff cells.
-yosys proc
 yosys setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$aldff\[Q\] t:\$dff t:\$adff t:\$aldff %u %i
 yosys select -assert-min 1 a:keep c:* %i
 
