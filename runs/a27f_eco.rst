@@ -188,9 +188,11 @@ loader existed. The points that it could not prove are 512 unmatched words
 of the gain loader's slots, 33 other unmatched registers of the memory
 arbiter, pipeline and send units, 597 undecided products of the send
 multipliers, one different register (``gain_flight_word[0]``), and 15
-registers of the RTL without a partner. The cause lies in synthesis and is
-being traced. A fix changes the netlist, so every stage after synthesis
-runs again.
+registers of the RTL without a partner. The cause lies in synthesis, which
+folded the gain loader's three-word delay line into one widened word, and
+commit d0937b5 fixes it (record "RTL check and the gain loader's delay
+line"). The fix changes the netlist, so every stage after synthesis runs
+again, and runs a27f and b03 keep the old netlist.
 
 The center macros' SRAM read paths, which review finding R20 asks about,
 have 2.224 ns of setup slack for ``u_mix_bank3``, 0.425 ns for

@@ -461,3 +461,13 @@ defines it.
      - 43.7%
      - 59,725
      - "Runs a27f and b03"
+   * - rtl1
+     - synthesis with arrays mapped to one register a word, global placement, ``rtl`` check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 59,716
+     - "RTL check and the gain loader's delay line"

@@ -39,7 +39,7 @@ Still missed, each in `signoff/pending` with its figure:
 | `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO repairs both |
 | `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO takes out the branch buffer above the late registers and moves the far register onto a leaf |
 | `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | No repair after routing yet; the ECO found 388 slew and 85 capacitance violations to repair |
-| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Not run on this netlist before; synthesis renames or merges registers of the gain loader and pipeline, under study |
+| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; no layout of it is routed yet |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
 The ECO stage (`make eco`) ran on run a27f's layout. Its repair ended at
@@ -60,7 +60,8 @@ throughput goals passing:
 | ee04165 | Context store words selected a cycle ahead | Run a23: -0.96 ns into `context2_din0` |
 | 0b29c2e | Context ports follow the engine while it holds the port | Run a24: -1.17 ns through the store mask |
 
-Synthesis gives 59,725 cells, against 48,722 at trial synthesis with five
+Synthesis gives 59,716 cells at commit d0937b5 (59,734 before it, the
+netlist of runs a27f and b03), against 48,722 at trial synthesis with five
 multipliers (the size that the records compare against; the plan's 38,000
 was an estimate).
 
@@ -117,7 +118,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Cells (size figure) | 48,722 at trial synthesis, 76,000 ceiling | 59,725 | synthesis, 0b29c2e |
+| Cells (size figure) | 48,722 at trial synthesis, 76,000 ceiling | 59,716 (59,734 in runs a27f and b03) | synthesis, d0937b5 (0b29c2e) |
 | 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, a27f sign-off run |
 | Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, a27f sign-off run |
 | Bench, coverage, mutants, gate-level simulation | pass | pass | a27f sign-off run, 453e16f |
@@ -144,7 +145,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | LVS | clean | clean | a27f sign-off run |
 | Slew and capacitance, slow corner | none | 2,467 slew pins, 84 capacitance pins | a27f sign-off run |
 | IR drop, power | 3% | 0.053%, 162.3 mW at typical on the workload | a27f sign-off run |
-| `rtl` | pass | fail: 546 registers, four SRAM write enables | a27f sign-off run |
+| `rtl` | pass | fail on run a27f's netlist (546 registers, four SRAM write enables); pass on d0937b5's netlist at global placement | a27f sign-off run; record "RTL check and the gain loader's delay line" |
 
 The layout pictures are `doc/routed_a27f.png` (revision A, run a27f),
 `doc/placed_density.png` (revision A, run a26) and
