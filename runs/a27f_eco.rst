@@ -93,15 +93,43 @@ route's, because the resized and new cells' pins lie under the routes of
 nets that were not changed (4,333 met1 and 2,781 met2 shorts at iteration
 4)::
 
-   iteration     0      1      2      3     4
-   violations 41849  20776  18648  12347  9786
+   iteration     0      1      2      3     4     5     6     7     8
+   violations 41849  20776  18648  12347  9786  7709  6818  6276  6001
 
-ECO_RESULTS_PENDING
+Each iteration took 15 to 20 minutes beside the other runs, and the count
+fell by 5 to 10% an iteration from the fourth on. The run was stopped by its
+process id after nine iterations and about three hours, with 6,001
+violations, because it could not end within the session and because the
+synthesis fix of the ``rtl`` check (commit d0937b5) replaces the netlist
+that it repairs. It has no sign-off figures. The shorts point at the cause:
+the new and resized cells went into the gaps that the fill had held, under
+met1 and met2 routes of nets that the ECO did not change, so the router
+rips those nets up a few windows at a time. The next ECO should also remove
+the wires of every net that crosses a changed cell, or repair before
+detailed routing on the global routes' parasitics where it can.
 
 Revision B's detailed route (b03)
 ---------------------------------
 
-B03_PENDING
+Revision B's detailed route reached no violation after 43 iterations and
+240 minutes on eight threads, beside run a27f's stages, from run b03's
+global routes (181 overflow before repair, setup -0.634 ns after it)::
+
+   iteration     0     1     2     3    4    5    6   7   8   9  10  11  12  13  14  15  16  17
+   violations 67432 48937 47042 12026 3992 2222 1122 955 839 691 291 217 166 159 159 122 105 371
+   iteration    18  19  20  21 ... 27 ... 35 ... 42
+   violations   99  59  13   9      3      1      0
+
+The routes are 4.247 m long (met1 1.583, met2 1.381, met3 0.858, met4
+0.426), with 616,627 vias. Its antenna round found 841 nets over the rule,
+dropped 124 diodes that found no site and five beside tie cells, and then
+stopped in check_placement (DPL-0033): one diode lay on the clock buffer
+``clkbuf_leaf_274_core_clk_regs``, and the placement report names only the
+buffer of such a pair, so the diode was not among those dropped. Commit
+2f26948 reads the pairs from the verbose listing and drops those diodes too,
+and the round was started again.
+
+B03_FINISH
 
 Hand-off views of run a27f
 --------------------------

@@ -42,12 +42,11 @@ Still missed, each in `signoff/pending` with its figure:
 | `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; no layout of it is routed yet |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
-The ECO stage (`make eco`) ran on run a27f's layout. Its repair ended at
+The ECO stage's first round ran on run a27f's layout. Its repair ended at
 -0.074 ns of setup in its own estimate, with hold repaired in both modes
-at three corners, but routing the 2,195 changed nets was still converging
-(6,276 router violations after seven iterations) when this was written, so
-it has no sign-off figures. Revision B's detailed route (run b03) was also
-still running. Release 1.0 is not declared.
+at three corners, but routing the 2,195 changed nets converged slowly (6,001
+router violations after nine iterations and about three hours), and the run
+was stopped without sign-off figures. Release 1.0 is not declared.
 
 **RTL changes after freeze.** Each has a reason from the review or from a
 timing report, and each keeps the nine bench runs, coverage and the
