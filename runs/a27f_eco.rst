@@ -129,7 +129,10 @@ buffer of such a pair, so the diode was not among those dropped. Commit
 2f26948 reads the pairs from the verbose listing and drops those diodes too,
 and the round was started again.
 
-B03_FINISH
+The repeated round dropped that diode and went on. Its router iterations on
+the diodes' nets (16,110, 4,290, 3,610, 1,244, 869, 628, 521, 408 and 370
+violations after iterations 0 to 8) had not ended when this record was
+written, so revision B has no antenna, timing or sign-off figures yet.
 
 Hand-off views of run a27f
 --------------------------

@@ -442,15 +442,15 @@ defines it.
      - 59,734
      - "Runs a27, a28, b03 and c1 to c3"
    * - b03
-     - global route with repair, revision B; detailed route unfinished
+     - global route with repair, revision B; detailed route without violations (43 iterations); antenna round unfinished
      - -0.634 (after repair)
      - -35.8
      - 0.050 (fast)
      - 181
-     - not finished
+     - 0 router violations
      -
      - 59,734
-     - "Runs a27, a28, b03 and c1 to c3"
+     - "Runs a27f and b03"
    * - a27f
      - antenna round with the diodes' nets routed again, whole sign-off run
      - -0.726 (sign-off)

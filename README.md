@@ -17,7 +17,8 @@ The design is **not signed off**. Revision A has its first complete layout
 on the floorplan by data flow (run a27f): detailed routes without a
 router violation, diodes routed, fill, and a whole `signoff run` of it at
 commit 453e16f (configuration and constraints as at 1d4fef9) ends
-`SIGNOFF FAIL`. Revision B is still in detailed routing (run b03). The
+`SIGNOFF FAIL`. Revision B's detailed route has no violation (run b03),
+and its antenna round was still running. The
 figures below come from that sign-off run unless a row says otherwise, and
 the run record "Runs a27f and b03" gives the report lines.
 
@@ -100,7 +101,7 @@ Open besides the sign-off items above (each in `signoff/pending`):
 - Placed setup misses its goal of -0.61 ns by 0.03 ns in revision A (-0.64
   ns, run a26); the RTL change of the named long paths that this calls for
   has not been made.
-- Revision B has no routed layout yet, and `make signoff` from a clean
+- Revision B has no finished antenna round, ECO or sign-off run yet, and `make signoff` from a clean
   checkout, which builds both revisions with the ECO, has not been run
   through.
 - The met5 supply straps stop at the core, about 10 um inside the west and
@@ -138,6 +139,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a27f sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
 | Detailed route, revision A | no router violation | 0 (17 iterations, then 14 more for the diodes' nets) | a27 at cbbbe28, a27f at 1d4fef9 |
+| Detailed route, revision B | no router violation | 0 (43 iterations, 240 minutes) | b03 at cbbbe28 |
 | Routing opens and shorts, parasitics | none | none | a27f sign-off run |
 | Antenna | none | 108 nets | a27f sign-off run |
 | DRC (kit's deck) | clean | one npc.2 marker (run a15 on the first floorplan: 21 rules) | a27f sign-off run |
