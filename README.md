@@ -36,10 +36,10 @@ Still missed, each in `signoff/pending` with its figure:
 | Check | Run a27f's figure | Cause, and what is done about it |
 |---|---|---|
 | `drc` | one npc.2 marker at (1017.60, 123.50) um | An `o21ai_0` abuts an `and2_0` (the kit's npc spacing at the cell edge); not yet fixed |
-| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds take the rest |
-| `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO repairs both |
-| `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO takes out the branch buffer above the late registers and moves the far register onto a leaf |
-| `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | No repair after routing yet; the ECO found 388 slew and 85 capacitance violations to repair |
+| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end |
+| `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO's first round repaired both in its own estimate, but did not finish routing |
+| `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO's first round took out the branch buffer above the late registers and moved the far register onto a leaf, but did not finish routing |
+| `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | The ECO's first round found 388 slew and 85 capacitance violations and repaired them, but did not finish routing |
 | `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; no layout of it is routed yet |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
