@@ -153,6 +153,8 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
 
+# A marker report every second iteration shows where a route that stops converging is stuck
+# (run a29's first detailed route held 216 violations from its 15th iteration on, with no report).
 # Route in detail on eight threads, the only step that runs on more than four, and save the routes
 # Antenna repair and fill follow in flow/finish.tcl, so that a failure there keeps the routes: the
 # routing of run a27 took 131 minutes and was lost when antenna repair failed after it.
@@ -162,6 +164,6 @@ if {![grt::have_routes]} {
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
 detailed_route {*}$iteration_args \
-    -output_drc $build_dir/route/reports/drc.rpt -verbose 1
+    -output_drc $build_dir/route/reports/drc.rpt -drc_report_iter_step 2 -verbose 1
 puts [format "Detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 write_db $build_dir/route/detailed.odb
