@@ -65,9 +65,18 @@ $(NETLIST): flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(VIEWS)
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(NETLIST) flow/floorplan.tcl flow/common.tcl flow/south_pin_order.txt $(SDC_FILES) $(VIEWS)
+# Revision A's floorplan writes its pins to PIN_FILE, and revision B's floorplan places its pins from it
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl flow/common.tcl flow/south_pin_order.txt $(SDC_FILES) $(VIEWS)
+PIN_FILE := build/rev_a/floorplan/pins.csv
+
+$(FLOORPLAN_DB): $(FLOORPLAN_INPUTS) $(if $(filter B,$(REVISION)),$(PIN_FILE))
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/floorplan/floorplan.log flow/floorplan.tcl
+
+ifeq ($(REVISION),B)
+$(PIN_FILE): $(FLOORPLAN_INPUTS)
+	$(MAKE) floorplan REVISION=A
+endif
 
 # Cell area by cluster and nets across every cut, for revision A and for revision B's outline
 BUDGET_B_DIR := $(BUILD_DIR)/budget_b

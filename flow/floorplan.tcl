@@ -276,43 +276,79 @@ set group_places [list \
 if {[llength $groups] != 4} {
     error "the south pin order has [llength $groups] groups, not four"
 }
-set previous_east 0.0
-set south_pins {}
-foreach group $groups {centre pitches} $group_places {
-    set pitch [expr {$pitches * 0.46}]
-    set span [expr {([llength $group] - 1) * $pitch}]
-    set x [expr {0.23 + round(($centre - $span / 2.0 - 0.23) / 0.46) * 0.46}]
-    if {$x < $previous_east + 2 * $pitch} {
-        error [format "south pin group of [lindex $group 0] would start at %.2f um, west of the group before it" $x]
-    }
-    foreach name $group {
-        if {[$block findBTerm $name] eq "NULL"} {
-            error "south pin $name is not a port of $design"
+# Revision A computes the pins; revision B places them at revision A's coordinates, read from the pin
+# file that revision A's floorplan writes (name, layer and rectangle in database units), so that the
+# south, west and east pins of both are the same by construction, not by a second computation
+set pin_file [expr {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne "" ? $::env(PIN_FILE) : "build/rev_a/floorplan/pins.csv"}]
+if {$revision eq "A"} {
+    set previous_east 0.0
+    set south_pins {}
+    foreach group $groups {centre pitches} $group_places {
+        set pitch [expr {$pitches * 0.46}]
+        set span [expr {([llength $group] - 1) * $pitch}]
+        set x [expr {0.23 + round(($centre - $span / 2.0 - 0.23) / 0.46) * 0.46}]
+        if {$x < $previous_east + 2 * $pitch} {
+            error [format "south pin group of [lindex $group 0] would start at %.2f um, west of the group before it" $x]
         }
-        place_pin -pin_name $name -layer met2 -location [list $x 1.0] -pin_size {0.28 2.0}
-        lappend south_pins $name $x
-        set previous_east $x
-        set x [expr {$x + $pitch}]
+        foreach name $group {
+            if {[$block findBTerm $name] eq "NULL"} {
+                error "south pin $name is not a port of $design"
+            }
+            place_pin -pin_name $name -layer met2 -location [list $x 1.0] -pin_size {0.28 2.0}
+            lappend south_pins $name $x
+            set previous_east $x
+            set x [expr {$x + $pitch}]
+        }
     }
-}
 
-# Put the west and east pins beside the south band, whose height revision B keeps above 80 um, so that
-# both revisions have them at the same coordinates and well below two thirds of either height
-set side_pitch [expr {5 * 0.68}]
-set side_middle 52.0
-set west_pins {
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-    scan_mode scan_en core_rst_n core_clk fabric_clk fabric_rst_n
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-}
-set east_pins {frame_strobe irq}
-foreach {side pins} [list west $west_pins east $east_pins] {
-    set x [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
-    set y [expr {0.34 + round(($side_middle - ([llength $pins] - 1) * $side_pitch / 2) / 0.68) * 0.68}]
-    foreach name $pins {
-        place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {2.0 0.3}
-        set y [expr {$y + $side_pitch}]
+    # Put the west and east pins beside the south band, whose height revision B keeps above 80 um, so that
+    # both revisions have them at the same coordinates and well below two thirds of either height
+    set side_pitch [expr {5 * 0.68}]
+    set side_middle 52.0
+    set west_pins {
+        scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+        scan_mode scan_en core_rst_n core_clk fabric_clk fabric_rst_n
+        scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     }
+    set east_pins {frame_strobe irq}
+    foreach {side pins} [list west $west_pins east $east_pins] {
+        set x [expr {$side eq "west" ? 1.0 : $die_width - 1.0}]
+        set y [expr {0.34 + round(($side_middle - ([llength $pins] - 1) * $side_pitch / 2) / 0.68) * 0.68}]
+        foreach name $pins {
+            place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {2.0 0.3}
+            set y [expr {$y + $side_pitch}]
+        }
+    }
+} else {
+    if {![file exists $pin_file]} {
+        error "revision B needs revision A's pin file $pin_file (make floorplan REVISION=A)"
+    }
+    set pin_input [open $pin_file]
+    set header [gets $pin_input]
+    if {$header ne "name,layer,x_min,y_min,x_max,y_max"} {
+        error "$pin_file: unexpected header '$header'"
+    }
+    set placed_count 0
+    while {[gets $pin_input line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6} {
+            error "$pin_file: unparsed line '$line'"
+        }
+        lassign $fields name layer x_min y_min x_max y_max
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "$pin_file: $name is not a port of $design"
+        }
+        set centre [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+        set size [list [expr {($x_max - $x_min) / double($dbu)}] [expr {($y_max - $y_min) / double($dbu)}]]
+        place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x_min $y_min $x_max $y_max]} {
+            error "$name was placed at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not at $x_min $y_min $x_max $y_max"
+        }
+        incr placed_count
+    }
+    close $pin_input
+    puts "Placed $placed_count pins at revision A's coordinates from $pin_file"
 }
 
 # Every port must now have a pin
@@ -320,6 +356,22 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "port [$bterm getName] has no pin"
     }
+}
+
+# Revision A writes its pins for revision B
+if {$revision eq "A"} {
+    file mkdir [file dirname $pin_file]
+    set pin_output [open $pin_file w]
+    puts $pin_output "name,layer,x_min,y_min,x_max,y_max"
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $pin_output [join [list [$bterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ,]
+            }
+        }
+    }
+    close $pin_output
 }
 
 # Remove the buffer trees that synthesis built without positions, so that repair buffers each net
