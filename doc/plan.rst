@@ -678,7 +678,20 @@ row), so that the data edges and the crossing stay within half of their
 tracks. The voice region is then at about 60%, so both revisions'
 floorplans are judged at global route before either is frozen. Revision B's
 macros, placement, tree and routing are redone, and its south, west and east
-pins keep revision A's coordinates. The west and east pins therefore lie
+pins keep revision A's coordinates: revision A's floorplan writes them to a
+pin file (name, layer and rectangle), and revision B's floorplan places them
+from it.
+
+In revision B, ``u_command_list`` stands flush with the west edge of its
+column, not the east edge as in revision A. The macro is 479.78 um wide in a
+683.1 um column, so flush east it leaves a pocket of about 200 um at the west
+edge that the macro cuts off from the voice channel. The global placement of
+run b04 filled that pocket with voice logic (46% of its area, against 35% in
+run b03), whose nets crossed the macro and the 80 um south band, and revision
+B's global route overflowed by 23,980 in the west column. With the macro
+flush west the pocket joins the voice channel, and run b05 overflowed by 196
+(met3 141) with 5.36 m of wire. The macro's port 1, on its west edge, is tied
+off, so the move costs no routing (run record "Runs a29 and b05"). The west and east pins therefore lie
 below two thirds of revision B's height (1,076 um from the south edge), which
 also keeps them in revision A's southern two thirds.
 

@@ -19,9 +19,10 @@ read_constraints constraints/func.sdc
 # Revision A was frozen at 42% of the routed cell area of run a15 (Narrows-AME plan, Floorplan). Revision B
 # takes its 86.91 um strip from the south band (30 um), the north strip and the two row channels.
 set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "A"}]
+# west_flush names the macros that stand flush with their column's west edge instead of its east edge.
 set outlines {
-    A {height 1701.25 south_band 100 channel_south 110 channel_north 140}
-    B {height 1614.34 south_band 80 channel_south 74 channel_north 118}
+    A {height 1701.25 south_band 100 channel_south 110 channel_north 140 west_flush {}}
+    B {height 1614.34 south_band 80 channel_south 74 channel_north 118 west_flush {u_command_list}}
 }
 if {![dict exists $outlines $revision]} {
     error "unknown revision $revision"
@@ -129,12 +130,22 @@ proc macro_box {wrapper} {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Place the macros on the site and row grid, each flush with its column's east edge
+# Place the macros on the site and row grid, each flush with its column's east edge, or west edge
+# where the outline says so. u_command_list is narrower than its column (479.78 um of 683.1 um). Flush
+# east, it leaves a pocket of about 200 um between the west strip and its own west edge, which the
+# macro cuts off from the voice channel: in revision B the placer filled that pocket with voice logic
+# (46% of its area at global placement in run b04, 35% in run b03), whose nets crossed the macro
+# on met4 and ran through the 80 um south band, where 23,980 of global-route overflow stood (run b04).
+# Flush west, the pocket joins the voice channel. Its port 1, on the west edge, is tied off.
 set macros {}
 foreach {wrapper row column orientation} $macro_plan {
     set inst [find_macro $block $wrapper $sram_masters]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set x [expr {[lindex $column_left $column] + $column_width - $width}]
+    if {$wrapper in [dict get $outline west_flush]} {
+        set x [lindex $column_left $column]
+    } else {
+        set x [expr {[lindex $column_left $column] + $column_width - $width}]
+    }
     set y [lindex $row_bottom $row]
     set x [snap $x $core_left $site_width]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -267,6 +278,7 @@ set voice_west [expr {[lindex [macro_box u_coeff] 2] + $macro_halo}]
 set voice_east [expr {[lindex [macro_box u_mix_bank3] 0] - $macro_halo}]
 set mix_west [expr {[lindex [macro_box u_mix_bank3] 2] + $macro_halo}]
 set mix_east [expr {[lindex [macro_box u_mix_bank2] 0] - $macro_halo}]
+# (revision A only: revision B takes its pins from revision A's pin file below)
 set command_box [macro_box u_command_list]
 set group_places [list \
     [expr {([lindex $command_box 0] + $voice_west) / 2.0}] 11 \

@@ -41,11 +41,14 @@ proc floorplan_parts {} {
     if {[llength $boxes] != 9} {
         error "expected nine macros, found [llength $boxes]"
     }
+    # A box joins the column whose span it overlaps, so that a macro flush with either edge of its
+    # column counts in it
     set columns {}
-    foreach box [lsort -real -index 2 $boxes] {
-        if {[llength $columns] && [lindex $box 2] - [dict get [lindex $columns end] right] < 1.0} {
+    foreach box [lsort -real -index 0 $boxes] {
+        if {[llength $columns] && [lindex $box 0] < [dict get [lindex $columns end] right]} {
             set column [lindex $columns end]
             dict set column left [expr {min([dict get $column left], [lindex $box 0])}]
+            dict set column right [expr {max([dict get $column right], [lindex $box 2])}]
             dict lappend column boxes $box
             lset columns end $column
         } else {
@@ -95,6 +98,9 @@ proc floorplan_parts {} {
         foreach box [lsort -real -index 1 [dict get $column boxes]] row $rows row_name {south middle north} {
             if {[lindex $box 0] - [dict get $column left] > 1.0} {
                 lappend parts $cluster ${side}_beside_$row_name [list [dict get $column left] [lindex $box 1] [lindex $box 0] [lindex $box 3]]
+            }
+            if {[dict get $column right] - [lindex $box 2] > 1.0} {
+                lappend parts $cluster ${side}_beside_east_$row_name [list [lindex $box 2] [lindex $box 1] [dict get $column right] [lindex $box 3]]
             }
             if {[dict get $row top] - [lindex $box 3] > 1.0} {
                 lappend parts $cluster ${side}_above_$row_name [list [dict get $column left] [lindex $box 3] [dict get $column right] [dict get $row top]]
