@@ -28,10 +28,16 @@ proc insert_diodes {report {iterations 1} {legalize_all 0}} {
         }
     }
     set ::diode_nets [dict keys $diode_nets]
+    # repair_antennas can also stop in its own incremental global routing (GRT-0232 in run b05, with
+    # every diode legalized): check_placement then passes and writes no report, and no diode is dropped
+    file delete -force $report
     catch {check_placement -verbose -report_file $report}
-    set handle [open $report]
-    set names [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} [read $handle]]]
-    close $handle
+    set names {}
+    if {[file exists $report]} {
+        set handle [open $report]
+        set names [lsort -unique [regexp -all -inline {ANTENNA_[0-9]+} [read $handle]]]
+        close $handle
+    }
     set block [ord::get_db_block]
     foreach name $names {
         set inst [$block findInst $name]
