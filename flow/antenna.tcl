@@ -12,7 +12,7 @@ proc insert_diodes {report {iterations 1} {legalize_all 0}} {
     if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30} message]} {
         return 0
     }
-    puts "Antenna repair left diodes that could not be legalized: $message"
+    puts "repair_antennas stopped: $message"
 
     # Route the diodes' nets again from new global routes
     # The failed legalization also ends repair_antennas before it routes the diodes, and the
