@@ -267,7 +267,10 @@ section Runs).
        10 um from the north strip and the rest from the row channels.
      - Region budget and global route of revision B (runs b01 and b02:
        4,520 overflow with the row channels full of logic, 181 with them
-       held at 40% in global placement)
+       held at 40% in global placement). With the netlist of d0937b5, run
+       b04 overflowed by 23,980, where the placer had filled the pocket west
+       of ``u_command_list``; with that macro flush with its column's west
+       edge, run b05 overflowed by 196 (record "Runs a29 and b05")
    * - R19
      - No bank can turn the control pins of both its ports to the mix
        channel, because they lie on opposite short edges. For the two center

@@ -21,10 +21,14 @@ revision.
      - 2,722 x 1,614.34
      - 10 um inside the outline
 
-Revision B differs from revision A only in its north edge, which is 86.91 um
-further south. The south, west and east pins of both revisions have the same
-names, layers and coordinates, measured from the south-west corner of the
-outline. The north edge has no pins.
+Revision B differs from revision A at its boundary only in its north edge,
+which is 86.91 um further south. The south, west and east pins of both
+revisions have the same names, layers and coordinates, measured from the
+south-west corner of the outline: revision B's floorplan places them from the
+pin file that revision A's floorplan writes. The north edge has no pins.
+Inside, the macros of revision B stand in shorter row channels, and its
+command-list SRAM stands at the west edge of its column, so the routing
+obstructions of the two abstracts differ.
 
 Clocks
 ------

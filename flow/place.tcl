@@ -27,6 +27,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Keep repair away from probe, power-domain, tri-state, latch, enable and clock-gate cells
 set_dont_use [get_lib_cells {*/*probe* */*lpflow* */*einv* */*ebuf* */*dlclkp* */*dlx* */*dlr* */*edfx* */*sedf* */*fill* */*tap* */*decap*}]
 
+# DETAIL_PADDING sites on each side of every cell in each legalization (0 by default; run a30 tried 1)
+if {[env_or DETAIL_PADDING 0]} {
+    set_placement_padding -global -left [env_or DETAIL_PADDING 0] -right [env_or DETAIL_PADDING 0]
+}
 # Keep tie cells one site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and2_0's npc stands 0.16 um inside its left edge over part of its height, so that a neighbour whose

@@ -47,6 +47,10 @@ foreach layer {met1 met2 met3 met4} adjustment [env_or ROUTE_ADJUSTMENTS {0.15 0
 file mkdir $build_dir/route/reports
 set block [ord::get_db_block]
 
+# DETAIL_PADDING sites on each side of every cell in each legalization (0 by default; run a30 tried 1)
+if {[env_or DETAIL_PADDING 0]} {
+    set_placement_padding -global -left [env_or DETAIL_PADDING 0] -right [env_or DETAIL_PADDING 0]
+}
 # Keep tie cells one site clear of their neighbours when diodes are legalized
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and2_0's npc stands 0.16 um inside its left edge over part of its height, so that a neighbour whose

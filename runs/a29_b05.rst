@@ -109,3 +109,122 @@ six slew buffers and ends in a ``nand2_1`` and an ``o21ai_0`` with 1.74 and
 2.33 ns of slew, which the placement stage's 1,000 repair moves did not
 reach. The clock-tree stage's repair took it out (-0.124 ns after the
 trees).
+
+Run b05's global-routing stage first stopped in its antenna repair:
+``repair_antennas`` raised GRT-0232 (congestion too high) in its own
+incremental global routing, with every diode legalized, and the stage's
+handler then failed on a placement report that a legal placement does not
+write. The handler now goes on in that case (commit ad036b2). Resumed from
+the database after repair (``ROUTE_RESUME=repaired``), the stage found 933
+nets over the antenna rule, put in 3,295 diodes (one pass, since
+``repair_antennas`` stopped again with GRT-0232), routed the 949 nets with
+diodes again and left 253 over the rule; it took 31.4 minutes. The hold
+session found no hold violation in either mode at any corner with
+placement-estimated wires. On the final global routes setup at the slow
+corner is -1.299 ns (252 endpoints), against -0.743 ns after repair, and
+hold at the fast corner -0.075 ns (the flow's estimate from the global
+routes): the diodes and the rerouted nets cost about 0.56 ns, against 0.07
+ns in run a29.
+
+Run b05's detailed route started from that database on 7 threads, beside
+run a29's, bounded to 12 iterations (``ROUTE_ITERATIONS=12``) so that it
+writes its database within the session.
+
+Run a29's detailed route, second try
+------------------------------------
+
+Routed again from the same global-routing database on 8 threads, the router
+repeated the first try's counts exactly (68,604, 47,097, 45,375, ... 281,
+217 after iterations 0 to 14). The marker report after iteration 14 lists
+217 markers, 127 shorts and 90 spacing violations, 156 on met1 and 61 on
+met2, in two spots:
+
+- 70 markers on 17 nets at x = 1,900 to 1,970 um, y = 500 to 570 um, in the
+  mix channel beside the north-east corner of ``u_mix_bank0``, among the send
+  units' ``tag_index`` registers and their multiplexers;
+- 144 markers on 43 nets at x = 730 to 900 um, y = 970 to 1,130 um, where
+  the voice channel meets the channel above ``u_coeff``, beside that macro's
+  north-east corner;
+- 3 elsewhere.
+
+Both spots are nearly full of cells. Cell area over the row area of a window
+in each spot, by stage of run a29:
+
+.. list-table:: Cells in the two spots, percent of the row area
+   :header-rows: 1
+
+   * - Database
+     - x 1,905 to 1,960, y 510 to 560 um
+     - x 740 to 800, y 1,090 to 1,115 um
+   * - Global placement
+     - 51
+     - 54
+   * - Placed (after repair and legalization)
+     - 63
+     - 74
+   * - After the clock trees
+     - 76
+     - 94
+   * - After repair on the global routes
+     - 80
+     - 96
+   * - Final global-routing database (diodes, hold repair)
+     - 87
+     - 98
+
+The clock-tree stage adds the most: between the placed and the clock-tree
+databases, each window gained 125 um2 of clock buffers, 33 and 46 um2 of
+delay cells, 63 and 81 um2 of wire buffers, and logic that legalization
+pushed in. Over the whole block, 20 um bins whose cells cover more than 90%
+of their rows number 4 after placement, 24 after the trees and 35 on the
+final global routes (run a27, which routed to no violation, had 6, 41 and
+50: the count alone does not predict a stall).
+
+A trial on a copy of the final global-routing database gave the cells of
+every 20 um bin over 85% one site of padding on each side and legalized
+them again (139 bins, 3,102 cells, 0.2 um mean and 31.6 um largest
+displacement). Bins over 90% fell from 35 to 11, but the two spots stayed
+at 88% and 98%: the cells moved within their own full neighbourhood. The
+trial was not taken into the flow. The spots must be kept open where they
+fill, in the clock-tree stage.
+
+Run a30: one site of padding on every cell in each legalization
+---------------------------------------------------------------
+
+The router's two stuck spots of run a29 were full because each legalization
+after global placement packs the cells that repair and the clock trees add
+into the nearest free sites. The global placer pads every cell by one site
+on each side (``-pad_left 1 -pad_right 1``), but the legalizer pads only
+``conb_1`` and ``and2_0``. Run a30 sets one site of padding on each side of
+every cell for every legalization (``set_placement_padding -global``, by the
+trial setting ``DETAIL_PADDING=1`` in a copy of the flow of commit b02482a),
+from run a29's global placement, so that no row can be packed solid.
+
+.. list-table:: Runs a29 and a30 (revision A, slow corner, the flow's own estimates)
+   :header-rows: 1
+
+   * - Figure
+     - a29
+     - a30
+   * - Legalization after placement repair
+     - 
+     - mean displacement 4.6 um, largest 389.5 um, wire length (HPWL) +10%
+   * - Placed WNS (ns), failing endpoints
+     - -0.247, 59
+     - -3.477, 107: thirteen ``context2_din0`` endpoints of the path that
+       run b05 shows; every other unit within -0.354
+   * - Utilization after placement
+     - 40.3%
+     - 40.2%
+   * - 20 um bins over 80% and over 90% of their rows, placed
+     - 53, 4
+     - 23, 0
+   * - After the clock trees: WNS (ns), failing endpoints, skew (ns), tree cells
+     - -1.073, 9, 0.607, 2,843
+     - -0.833, 53, 0.573, 3,072
+   * - 20 um bins over 80% and over 90%, after the trees
+     - 206, 24
+     - 74, 0
+   * - The two stuck spots after the trees (percent of the rows)
+     - 76 and 94
+     - 87 and 87
