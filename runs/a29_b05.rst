@@ -1,5 +1,5 @@
 Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west
-==============================================================================================
+================================================================================================
 
 Run a29's detailed route was stopped unfinished at the end of the last
 session (record "Runs a29 and b04"). It is routed again here from its
@@ -128,7 +128,12 @@ ns in run a29.
 
 Run b05's detailed route started from that database on 7 threads, beside
 run a29's, bounded to 12 iterations (``ROUTE_ITERATIONS=12``) so that it
-writes its database within the session.
+would write its database within the session. Its first two iterations
+ended at 82,113 and 57,427 violations (run a29: 68,604 and 47,097), and
+they took 75 minutes beside runs a29 and a30; the route could not end in
+the session, and it was stopped in its third iteration to leave the cores
+to run a30 and the local CI. Revision B has no detailed route of this
+netlist.
 
 Run a29's detailed route, second try
 ------------------------------------
@@ -207,7 +212,7 @@ from run a29's global placement, so that no row can be packed solid.
      - a29
      - a30
    * - Legalization after placement repair
-     - 
+     - (no padding)
      - mean displacement 4.6 um, largest 389.5 um, wire length (HPWL) +10%
    * - Placed WNS (ns), failing endpoints
      - -0.247, 59
@@ -228,3 +233,43 @@ from run a29's global placement, so that no row can be packed solid.
    * - The two stuck spots after the trees (percent of the rows)
      - 76 and 94
      - 87 and 87
+   * - Global-route overflow (met2 / met3 / met4), wire length
+     - 24 (5 / 8 / 11), 5.10 m
+     - 73 (19 / 25 / 29), 5.58 m
+   * - WNS on the global routes before repair (ns), failing endpoints
+     - -1.076, 695
+     - -2.941, 855
+   * - WNS after repair on the global routes (ns), failing endpoints
+     - -0.432, 180
+     - -6.802, 447
+   * - Nets over the antenna rule on the global routes
+     - 916
+     - 1,067
+
+Padding every cell emptied the fullest bins, but each legalization then
+moves many cells: the one after placement repair moved cells by 4.6 um on
+average and up to 389.5 um and lengthened the wires by 10%, and setup on
+the global routes fell from -1.076 to -2.941 ns before repair. Repair
+reached -0.396 ns in its own estimate, and the legalization after it left
+-6.802 ns (447 endpoints). The antenna repair's legalization then failed
+to place ``wire26877`` (``buf_16``) within its reach (DPL-0036), which the
+stage's handler legalized again. The trial keeps the flow's default (no
+padding); padding the whole design in every legalization is not the fix.
+What it shows is that the stall follows the local fill of a few spots, and
+that those spots fill in the clock-tree stage: the next step is to keep the
+tree's cells, and the repair buffers that follow them, out of bins that are
+already full, and to judge that at the clock-tree stage by the fill of the
+fullest bins and by setup.
+
+What this leaves open
+---------------------
+
+- Revision A has no routed layout of the current netlist: run a29's
+  detailed route does not converge in the time of a session (see the
+  iterations above), and no sign-off figure of run a29 exists.
+- Revision B's floorplan with ``u_command_list`` flush west routes
+  globally with an overflow of 196 (run b05); it has no detailed route.
+- Placed setup has one outlier in runs b05 and a30, the register-access
+  path into ``context2_din0``, which placement repair leaves at -2.9 to
+  -3.5 ns and the clock-tree stage repairs (run a29 placed at -0.247 ns).
+- No figure of this record comes from a sign-off run.

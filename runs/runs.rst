@@ -511,3 +511,33 @@ defines it.
      -
      - 59,725
      - "Runs a29 and b04: the netlist with the gain loader's words, repair before detailed routing"
+   * - a29 (second detailed route)
+     - detailed route again from run a29's global routes, same counts as the first; stopped unfinished
+     - -0.501 (global routes)
+     - -21.6
+     - 0.072 (fast)
+     - 25
+     - see the record
+     -
+     - 59,716
+     - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
+   * - b05
+     - revision B with ``u_command_list`` flush west; global route with repair and diodes; detailed route stopped after two iterations
+     - -1.299 (after diodes; -0.743 after repair)
+     - -46.6
+     - -0.075 (fast)
+     - 196
+     - not routed
+     - 45.8% after placement
+     - 59,716
+     - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
+   * - a30
+     - revision A with one site of padding on every cell in each legalization (trial); global route with repair
+     - -6.802 (after repair)
+     - -413.8
+     - 0.001 (fast)
+     - 73
+     - not routed
+     - 40.2% after placement
+     - 59,716
+     - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"

@@ -21,24 +21,37 @@ lines. Run a27f was built from the netlist before commit d0937b5, which the
 `rtl` check cannot match, so revision A is being built again from
 d0937b5's netlist.
 
-Since then (commits c973bbe to this one, record "Runs a29 and b04"):
+Since then (commits c973bbe to 0636bf9, record "Runs a29 and b04"; commits
+d1296b9 to this one, record "Runs a29 and b05"):
 
 - Run a29 (revision A, netlist of d0937b5) passed its clock-tree stage and
-  the new global-routing stage, which now repairs what run a27f had left
-  to the ECO: diodes on the global routes (916 nets over the antenna rule
-  to 201), slew and capacitance after them, and hold in func and shift mode
-  at the slow, typical and fast corners. Setup on the repaired global
-  routes is -0.501 ns at the slow corner (190 endpoints), hold 0.072 ns at
-  the fast corner, overflow 25. Its detailed route fell more slowly than run
-  a27's and stood at 216 router violations in iterations 15 and 16 (about 3
-  hours 15 minutes) when it was stopped; it is not finished, and no
-  sign-off figure of run a29 exists.
-- Run b04 (revision B, the same netlist) overflowed its global routes by
-  23,980, in the west column, where its placement is fuller than run b03's
-  already after global placement; it was stopped.
-- The ECO now routes the whole repaired netlist again, since routing only
-  the changed nets of run a27f did not converge; two trials of it on run
-  a27f were stopped to leave the cores to run a29.
+  the global-routing stage, which now puts diodes on the global routes (916
+  nets over the antenna rule to 201) and repairs slew, capacitance and hold
+  in func and shift mode at three corners after them: setup -0.501 ns at
+  the slow corner (190 endpoints), hold 0.072 ns at fast, overflow 25, in
+  OpenROAD's estimate on the global routes.
+- Its detailed route does not converge. Routed twice from the same global
+  routes, the router gave the same counts both times and stood at 217 and
+  then 216 violations from its 14th iteration on (about 3 hours 15
+  minutes). The markers lie in two spots, in the mix channel beside
+  `u_mix_bank0` and where the voice channel meets the channel above
+  `u_coeff`, whose cells cover 87% and 98% of the rows; most of that fill
+  comes in the clock-tree stage. No routed layout of the current netlist
+  exists, so no sign-off figure of it either.
+- Run a30 padded every cell by one site in each legalization
+  (`DETAIL_PADDING=1`, a trial setting, off by default): after the clock
+  trees no 20 um bin was over 90% full (24 in run a29), but the
+  legalizations moved cells up to 390 um, and setup after repair on the
+  global routes fell to -6.802 ns (-0.432 ns in run a29). The trial is not
+  taken into the flow; the fix must keep the clock-tree stage's cells out
+  of bins that are already full.
+- Revision B: `u_command_list` now stands flush with its column's west edge,
+  so that the pocket west of it joins the voice channel. Run b05's global
+  route overflows by 196, against 23,980 in run b04. Revision B's pins are
+  now placed from the pin file that revision A's floorplan writes.
+- The ECO routes the whole repaired netlist again, since routing only the
+  changed nets of run a27f did not converge; it has not run to the end on
+  any layout.
 - The one DRC marker of run a27f (npc.2) comes from `and2_0`, whose npc
   layer stands 0.16 um inside its left edge; every stage now keeps one site
   clear there, and `make check-npc` checks the padding against the kit's
@@ -58,11 +71,11 @@ Still missed, each in `signoff/pending` with its figure:
 | Check | Run a27f's figure | Cause, and what is done about it |
 |---|---|---|
 | `drc` | one npc.2 marker at (1017.60, 123.50) um | An `o21ai_0` abuts an `and2_0`, whose npc stands 0.16 um inside its left edge; every stage keeps one site clear there from commit c973bbe, not yet on a routed layout |
-| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route is unfinished |
+| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route does not converge (216 markers in two full spots) |
 | `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO's first round repaired both in its own estimate, but did not finish routing |
 | `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO's first round took out the branch buffer above the late registers and moved the far register onto a leaf, but did not finish routing |
 | `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | 542 of the pins are diodes of the antenna round after routing, on nets that it made long. The ECO's first round found 388 slew and 85 capacitance violations and repaired them, but did not finish routing; the global-routing stage now repairs slew after its diodes (run a29) |
-| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is not routed to the end yet |
+| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is not routed: its detailed route stands at 216 markers in two full spots |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
 The ECO stage's first round ran on run a27f's layout. Its repair ended at
@@ -114,10 +127,14 @@ Closed:
 
 Open besides the sign-off items above (each in `signoff/pending`):
 
-- Global routing still overflows a little in revision A: 25 after repair
-  and diodes in run a29 (68 in runs a26 and a27). The detailed router
-  cleared run a27's. Revision B's run b04 overflows by 23,980 in the west
-  column (181 in runs b02 and b03).
+- Global routing still overflows a little: 25 in revision A after repair
+  and diodes (run a29; 68 in runs a26 and a27), 196 in revision B (run b05;
+  23,980 in run b04, 181 in runs b02 and b03). The detailed router cleared
+  runs a27's and b03's.
+- Revision A's detailed route of the current netlist (run a29) stalls at
+  216 markers in two spots whose rows are 87% and 98% full; a route
+  without violation needs those spots kept open, in the clock-tree stage or
+  by padding every legalization (run a30's trial).
 - The routed layouts have the tree builder's clock tree (skew 1.12 ns in
   run a27f's sign-off run, insertion up to 5.75 ns at the slow corner in
   OpenROAD's extraction, against the plan's 0.6 ns and 4.5 ns). The reworked
@@ -125,12 +142,14 @@ Open besides the sign-off items above (each in `signoff/pending`):
   routes, and it raises utilization to about 43.4%.
 - Placed setup meets its goal of -0.61 ns in revision A with the netlist of
   d0937b5 (-0.247 ns, run a29; -0.64 ns in run a26), and misses it in
-  revision B (-1.116 ns, run b04; -0.60 ns in run b02). The same netlist
-  and floorplan give results this far apart from run to run.
-- Revision B has no routed layout of the current netlist (run b04
-  overflowed), and no ECO or sign-off run; `make signoff` from a clean
-  checkout, which builds both revisions with the ECO, has not been run
-  through.
+  revision B (-2.928 ns in run b05, one register-access path into
+  `context2_din0` that placement's repair leaves and the clock-tree stage
+  repairs; -1.116 ns in run b04, -0.60 ns in run b02).
+- Revision B has no routed layout of the current netlist (run b05's
+  detailed route was stopped in its third iteration, since it could not
+  end in the session), and no ECO or sign-off run;
+  `make signoff` from a clean checkout, which builds both revisions with
+  the ECO, has not been run through.
 - The met5 supply straps stop at the core, about 10 um inside the west and
   east edges; the chip's grid may need the straps taken to the edge
   (Narrows-AME integration notes).
@@ -149,23 +168,23 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, a27f sign-off run |
 | Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, a27f sign-off run |
 | Bench, coverage, mutants, gate-level simulation | pass | pass | a27f sign-off run, 453e16f |
-| core_clk setup after placement | WNS at least -0.61 ns | -0.247 ns (A), -1.116 ns (B); before d0937b5 -0.64 ns (A), -0.60 ns (B) | a29 at 27de734, b04 at 2460e97; a26, b02 at 4856ff7 |
-| core_clk setup after repair on the global routes | 0 ns | -0.501 ns (A) after diodes, slew and hold repair, hold 0.072 ns at fast; -2.940 ns (B, overflowed); before d0937b5 -0.369 ns (A), -0.634 ns (B) | a29 at 94ec03f, b04; a27, b03 at 89f6a99 |
+| core_clk setup after placement | WNS at least -0.61 ns | -0.247 ns (A), -2.928 ns (B, one path; -1.116 ns in b04); before d0937b5 -0.64 ns (A), -0.60 ns (B) | a29 at 27de734, b05 at f4efc9a (b04 at 2460e97); a26, b02 at 4856ff7 |
+| core_clk setup after repair on the global routes | 0 ns | -0.501 ns (A) after diodes, slew and hold repair, hold 0.072 ns at fast; -1.299 ns (B) after its diodes (-0.743 ns after repair), hold -0.075 ns at fast; before d0937b5 -0.369 ns (A), -0.634 ns (B) | a29 at 94ec03f; b05 at f4efc9a with ad036b2's antenna handler; a27, b03 at 89f6a99 |
 | core_clk setup, routed, sign-off | 0 ns at every corner | -0.726 ns at the slow corner, 2.478 ns at typical, 3.390 ns at fast | a27f sign-off run |
 | Hold, routed, sign-off | 0 ns at every corner, both modes | -0.025 ns at fast, -0.018 ns at typical, 0.114 ns at slow | a27f sign-off run |
 | Utilization | 42% (A), 48% (B), within a point | 40.3% (A), 46.1% (B) after placement; routed cell area 787,713 um2 (A) | a26, b02 at 4856ff7; a27f |
 | Highest cluster | about 60% | 47.2% (A), 52.2% (B), voice cluster | a26, b02, 4856ff7 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
 | Global-route overflow, revision A | none | 25 (68 in runs a26 and a27, 18,889 on the first floorplan) | a29 at 94ec03f; a26, a27 at 89f6a99 |
-| Global-route overflow, revision B | none | 23,980 (181 in run b02) | b04 at 94ec03f; b02 at 4856ff7 |
+| Global-route overflow, revision B | none | 196 (23,980 in run b04, 181 in run b02) | b05 at f4efc9a; b04 at 94ec03f; b02 at 4856ff7 |
 | Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | 1.117 ns (sign-off figure, routed, tree builder's tree); reworked tree 0.607 ns and 3.56 to 4.17 ns with estimated wires, 0.713 ns and 3.61 to 4.32 ns on the repaired global routes | a27f; a29 at 27de734 and 94ec03f |
 | Port registers from the mean clock arrival | 0.5 ns | 0.591 ns at the slow corner | a27f sign-off run |
 | Clock-pin slew, typical | 150 ps | 294 ps (one pin) | a27f sign-off run |
 | Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
-| Pins of revision A and B | identical | 274 identical | floorplans, bd7691d |
+| Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a27f sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 (17 iterations, then 14 more for the diodes' nets) | a27 at cbbbe28, a27f at 1d4fef9 |
+| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 216 on the current netlist, not converging after 15 iterations | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
 | Detailed route, revision B | no router violation | 0 (43 iterations, 240 minutes) | b03 at cbbbe28 |
 | Routing opens and shorts, parasitics | none | none | a27f sign-off run |
 | Antenna | none | 108 nets | a27f sign-off run |
