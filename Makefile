@@ -170,7 +170,8 @@ route: $(ROUTED_DB)
 # PLACE_DENSITY, PLACE_ROUTABILITY and CHANNEL_DENSITY (global placement), ROUTE_ADJUSTMENTS,
 # CLOCK_LAYERS, ROUTE_CUGR and ROUTE_CONGESTION_ITERATIONS (global routing), and DETAIL_PADDING (sites of
 # padding on each side of every cell in the legalizations of placement, clock trees and global routing,
-# run a30); no stamp tracks them.
+# run a30), and CTS_ROOM_RESERVE (the part of a 20 um bin that stays free when the clock-tree stage moves
+# a leaf and its delay cells into it, run a31); no stamp tracks them.
 # ROUTE_THREADS sets the detailed router's threads (8), so that two routes can run side by side;
 # ROUTE_RESUME=repaired starts the global-routing stage again from its database after repair, and
 # ECO_REROUTE=changed makes the ECO route only the nets that it changed (default all, see flow/eco.tcl).

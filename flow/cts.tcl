@@ -458,6 +458,9 @@ foreach blockage [$block getBlockages] {
     fill_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# CTS_ROOM_RESERVE (0 by default): the part of a bin that must stay free when delay cells and their leaf
+# move into it (run a31 tried 0.3); with 0, a bin needs room for twice their area
+set room_reserve [expr {[info exists ::env(CTS_ROOM_RESERVE)] ? $::env(CTS_ROOM_RESERVE) : 0}]
 # Centre of the nearest bin within reach bins that has room for twice the given area, or nothing
 proc find_room {x y area reach} {
     set best ""
@@ -466,7 +469,13 @@ proc find_room {x y area reach} {
     set j0 [expr {$y / $::bin_size}]
     for {set i [expr {$i0 - $reach}]} {$i <= $i0 + $reach} {incr i} {
         for {set j [expr {$j0 - $reach}]} {$j <= $j0 + $reach} {incr j} {
-            if {![dict exists $::free_area $i,$j] || [dict get $::free_area $i,$j] < 2 * $area} continue
+            if {![dict exists $::free_area $i,$j]} continue
+            if {$::room_reserve > 0} {
+                # Keep room_reserve of the bin free after the cells go in
+                if {[dict get $::free_area $i,$j] - $area < $::room_reserve * $::bin_size * $::bin_size} continue
+            } elseif {[dict get $::free_area $i,$j] < 2 * $area} {
+                continue
+            }
             set center_x [expr {$i * $::bin_size + $::bin_size / 2}]
             set center_y [expr {$j * $::bin_size + $::bin_size / 2}]
             set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]

@@ -261,6 +261,46 @@ tree's cells, and the repair buffers that follow them, out of bins that are
 already full, and to judge that at the clock-tree stage by the fill of the
 fullest bins and by setup.
 
+The stage then stopped at its end: ``settle_placement``'s check found
+cells that broke their padding (DPL-0033), so run a30 wrote no global-routing
+database.
+
+Run a31: room kept free where the clock-tree stage moves leaves
+---------------------------------------------------------------
+
+The clock-tree stage moves a leaf and its delay cells to the nearest 20 um
+bin with room for twice their area when the leaf's own bin has none, so a
+bin may fill to about 90%. Run a31 keeps 30% of each bin free instead
+(``CTS_ROOM_RESERVE=0.3``, a trial setting, off by default; commit
+c35c533 with the setting added), on run a29's placed database:
+
+.. list-table:: Clock-tree stage of runs a29 and a31 (revision A, slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - a29
+     - a31
+   * - WNS (ns), failing endpoints, after the tree's repair
+     - -1.073, 9
+     - -1.050, 8
+   * - Skew (ns), insertion (ns)
+     - 0.607, 3.557 to 4.165
+     - 0.618, 3.553 to 4.170
+   * - Tree cells, leaves moved to room
+     - 2,843, 444
+     - 2,809, 954
+   * - 20 um bins over 70%, 80% and 90% of their rows
+     - 662, 206, 24
+     - 523, 76, 9
+   * - The two stuck spots (percent of the rows)
+     - 76 and 94
+     - 76 and 88
+
+At equal setup and skew, the trial takes two thirds of the bins over 80% and
+most of those over 90% out of the clock-tree database. Its global-routing
+stage was started at the end of the session; see the runs table for how far
+it got.
+
 What this leaves open
 ---------------------
 

@@ -43,8 +43,11 @@ d1296b9 to this one, record "Runs a29 and b05"):
   trees no 20 um bin was over 90% full (24 in run a29), but the
   legalizations moved cells up to 390 um, and setup after repair on the
   global routes fell to -6.802 ns (-0.432 ns in run a29). The trial is not
-  taken into the flow; the fix must keep the clock-tree stage's cells out
-  of bins that are already full.
+  taken into the flow. Run a31 instead keeps 30% of a bin free where the
+  clock-tree stage moves a leaf and its delay cells (`CTS_ROOM_RESERVE=0.3`,
+  also a trial setting): at equal setup (-1.050 ns) and skew (0.618 ns)
+  its bins over 80% fall from 206 to 76 and over 90% from 24 to 9. Its
+  global routing was started at the end of the session.
 - Revision B: `u_command_list` now stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04. Revision B's pins are
@@ -133,8 +136,9 @@ Open besides the sign-off items above (each in `signoff/pending`):
   runs a27's and b03's.
 - Revision A's detailed route of the current netlist (run a29) stalls at
   216 markers in two spots whose rows are 87% and 98% full; a route
-  without violation needs those spots kept open, in the clock-tree stage or
-  by padding every legalization (run a30's trial).
+  without violation needs those spots kept open in the clock-tree stage
+  (run a31's trial), since padding every legalization cost too much setup
+  (run a30).
 - The routed layouts have the tree builder's clock tree (skew 1.12 ns in
   run a27f's sign-off run, insertion up to 5.75 ns at the slow corner in
   OpenROAD's extraction, against the plan's 0.6 ns and 4.5 ns). The reworked
