@@ -152,6 +152,13 @@ met2, in two spots:
   north-east corner;
 - 3 elsewhere.
 
+The route went on past the point where the first try had been stopped:
+from iteration 14 the counts were 217, 216, 216, 495, 163, 147, 125, 89, 42,
+42, 32, 32 and 31 (iteration 26, about 4 hours 50 minutes in), with the
+marker report after iteration 18 showing 80 markers in the first spot and
+82 in the second. The route was still running when the session ended; see
+the runs table.
+
 Both spots are nearly full of cells. Cell area over the row area of a window
 in each spot, by stage of run a29:
 
@@ -298,8 +305,11 @@ c35c533 with the setting added), on run a29's placed database:
 
 At equal setup and skew, the trial takes two thirds of the bins over 80% and
 most of those over 90% out of the clock-tree database. Its global-routing
-stage was started at the end of the session; see the runs table for how far
-it got.
+stage was started at the end of the session. Its first global route
+overflows by 10 (met2 1, met3 2, met4 7) with 5,168,155 um of wire, against
+24 and 5,103,833 um in run a29, with setup at -1.362 ns before repair (677
+endpoints; run a29 -1.076 ns, 695 endpoints). The stage's repair, diodes
+and hold repair did not end within the session.
 
 What this leaves open
 ---------------------

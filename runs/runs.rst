@@ -512,7 +512,7 @@ defines it.
      - 59,725
      - "Runs a29 and b04: the netlist with the gain loader's words, repair before detailed routing"
    * - a29 (second detailed route)
-     - detailed route again from run a29's global routes, same counts as the first; stopped unfinished
+     - detailed route again from run a29's global routes, same counts as the first to iteration 16, then down to 31 violations after iteration 26; unfinished at the session's end
      - -0.501 (global routes)
      - -21.6
      - 0.072 (fast)
@@ -539,5 +539,15 @@ defines it.
      - 73
      - not routed
      - 40.2% after placement
+     - 59,716
+     - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
+   * - a31
+     - revision A, clock-tree stage keeping 30% of a bin free where it moves leaves (trial); first global route
+     - -1.050 (after the trees); -1.362 (global routes, before repair)
+     - -2.2 (after the trees)
+     - 0.054 (fast, after the trees)
+     - 10
+     - not routed
+     -
      - 59,716
      - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"

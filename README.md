@@ -30,14 +30,15 @@ d1296b9 to this one, record "Runs a29 and b05"):
   in func and shift mode at three corners after them: setup -0.501 ns at
   the slow corner (190 endpoints), hold 0.072 ns at fast, overflow 25, in
   OpenROAD's estimate on the global routes.
-- Its detailed route does not converge. Routed twice from the same global
-  routes, the router gave the same counts both times and stood at 217 and
-  then 216 violations from its 14th iteration on (about 3 hours 15
-  minutes). The markers lie in two spots, in the mix channel beside
-  `u_mix_bank0` and where the voice channel meets the channel above
-  `u_coeff`, whose cells cover 87% and 98% of the rows; most of that fill
-  comes in the clock-tree stage. No routed layout of the current netlist
-  exists, so no sign-off figure of it either.
+- Its detailed route converges slowly. Routed twice from the same global
+  routes, the router gave the same counts both times, and stood at 217 and
+  216 violations from its 14th to its 16th iteration (about 3 hours 15
+  minutes), then fell to 31 after its 26th (about 4 hours 50 minutes). The
+  stop ended it unfinished. The markers lie in two spots, in the mix
+  channel beside `u_mix_bank0` and where the voice channel meets the
+  channel above `u_coeff`. Cells cover 87% and 98% of the rows there, and
+  most of that fill comes in the clock-tree stage. No routed layout of the
+  current netlist exists, so it has no sign-off figure either.
 - Run a30 padded every cell by one site in each legalization
   (`DETAIL_PADDING=1`, a trial setting, off by default): after the clock
   trees no 20 um bin was over 90% full (24 in run a29), but the
@@ -46,8 +47,9 @@ d1296b9 to this one, record "Runs a29 and b05"):
   taken into the flow. Run a31 instead keeps 30% of a bin free where the
   clock-tree stage moves a leaf and its delay cells (`CTS_ROOM_RESERVE=0.3`,
   also a trial setting): at equal setup (-1.050 ns) and skew (0.618 ns)
-  its bins over 80% fall from 206 to 76 and over 90% from 24 to 9. Its
-  global routing was started at the end of the session.
+  its bins over 80% fall from 206 to 76 and over 90% from 24 to 9, and its
+  first global route overflows by 10 (25 in run a29). The rest of its
+  global-routing stage did not end within the session.
 - Revision B: `u_command_list` now stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04. Revision B's pins are
@@ -74,11 +76,11 @@ Still missed, each in `signoff/pending` with its figure:
 | Check | Run a27f's figure | Cause, and what is done about it |
 |---|---|---|
 | `drc` | one npc.2 marker at (1017.60, 123.50) um | An `o21ai_0` abuts an `and2_0`, whose npc stands 0.16 um inside its left edge; every stage keeps one site clear there from commit c973bbe, not yet on a routed layout |
-| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route does not converge (216 markers in two full spots) |
+| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route converges slowly (31 markers after 26 iterations, unfinished) |
 | `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO's first round repaired both in its own estimate, but did not finish routing |
 | `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO's first round took out the branch buffer above the late registers and moved the far register onto a leaf, but did not finish routing |
 | `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | 542 of the pins are diodes of the antenna round after routing, on nets that it made long. The ECO's first round found 388 slew and 85 capacitance violations and repaired them, but did not finish routing; the global-routing stage now repairs slew after its diodes (run a29) |
-| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is not routed: its detailed route stands at 216 markers in two full spots |
+| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is not routed: its detailed route was at 31 markers after 26 iterations when the session ended |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
 The ECO stage's first round ran on run a27f's layout. Its repair ended at
@@ -134,8 +136,8 @@ Open besides the sign-off items above (each in `signoff/pending`):
   and diodes (run a29; 68 in runs a26 and a27), 196 in revision B (run b05;
   23,980 in run b04, 181 in runs b02 and b03). The detailed router cleared
   runs a27's and b03's.
-- Revision A's detailed route of the current netlist (run a29) stalls at
-  216 markers in two spots whose rows are 87% and 98% full; a route
+- Revision A's detailed route of the current netlist (run a29) stalled at
+  216 markers, then fell to 31, in two spots whose rows are 87% and 98% full; a route
   without violation needs those spots kept open in the clock-tree stage
   (run a31's trial), since padding every legalization cost too much setup
   (run a30).
@@ -188,7 +190,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a27f sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 216 on the current netlist, not converging after 15 iterations | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
+| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 31 on the current netlist after 26 iterations, unfinished | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
 | Detailed route, revision B | no router violation | 0 (43 iterations, 240 minutes) | b03 at cbbbe28 |
 | Routing opens and shorts, parasitics | none | none | a27f sign-off run |
 | Antenna | none | 108 nets | a27f sign-off run |
