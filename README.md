@@ -48,7 +48,7 @@ d1296b9 to this one, record "Runs a29 and b05"):
   clock-tree stage moves a leaf and its delay cells (`CTS_ROOM_RESERVE=0.3`,
   also a trial setting): at equal setup (-1.050 ns) and skew (0.618 ns)
   its bins over 80% fall from 206 to 76 and over 90% from 24 to 9, and its
-  first global route overflows by 10 (25 in run a29). The rest of its
+  first global route overflows by 10 (24 in run a29). The rest of its
   global-routing stage did not end within the session.
 - Revision B: `u_command_list` now stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
@@ -119,8 +119,8 @@ Closed:
 - Shift mode has its own exceptions for the resets and crossings, and the
   `sdc`, `constrained` and `exceptions` checks pass on run a27f's layout.
 - Floorplan by data flow for both revisions, with `make budget`, pins in the
-  hub's order beside their logic and identical in both revisions
-  (`scripts/compare_pins.py`), hard blockages over the center row channels,
+  hub's order beside their logic, placed in revision B from revision A's
+  pin file and compared on the layouts (`scripts/compare_pins.py`), hard blockages over the center row channels,
   and buffers moved off macro jumps (`make check-detours`).
 - Revision A's routed layout (run a27f) passes routing, LVS, parasitics,
   IR drop and power, and has one DRC marker.
