@@ -156,8 +156,25 @@ The route went on past the point where the first try had been stopped:
 from iteration 14 the counts were 217, 216, 216, 495, 163, 147, 125, 89, 42,
 42, 32, 32 and 31 (iteration 26, about 4 hours 50 minutes in), with the
 marker report after iteration 18 showing 80 markers in the first spot and
-82 in the second. The route was still running when the session ended; see
-the runs table.
+82 in the second. It then went on to 31, 8, 8, 8, 6, 6, 6, 6, 2 and 0: no
+router violation after iteration 36, in 301.5 minutes on 8 threads
+(4,026,379 um of wire, 615,530 vias), written to ``route/detailed.odb``.
+
+The finishing stage ran without an antenna round (``ANTENNA_ROUNDS=0``,
+since the ECO repairs antennas after its own routing), with fill and
+extraction, in about four minutes. Its own figures, from OpenROAD's
+extraction at the flow's two corners::
+
+   Detailed routing left 0 DRC markers
+   [INFO ANT-0002] Found 353 net violations.
+   Corner slow, clock core_clk: WNS -0.923 ns, TNS -10.120 ns, 52 failing endpoints, hold 0.222 ns
+   Corner fast, clock core_clk: WNS 0.000 ns, TNS 0.000 ns, 0 failing endpoints, hold -0.007 ns
+   Corner slow, clock core_clk: latency 3.569 to 4.469 ns, skew 0.901 ns
+   core_clk at the slow corner: mean arrival 4.013 ns, 443 port registers from -0.257 to +0.165 ns of it, 0 beyond 0.40 ns
+
+The target check on the routed database measures utilization at 44.1%
+(825,480 um2 of cells in 1,869,791 um2 of free area) against 42% within a
+point. The routed layout's picture is ``doc/routed_a29.png``.
 
 Both spots are nearly full of cells. Cell area over the row area of a window
 in each spot, by stage of run a29:
@@ -314,12 +331,13 @@ and hold repair did not end within the session.
 What this leaves open
 ---------------------
 
-- Revision A has no routed layout of the current netlist: run a29's
-  detailed route does not converge in the time of a session (see the
-  iterations above), and no sign-off figure of run a29 exists.
+- Run a29's routed layout (current netlist) still needs its ECO: setup,
+  hold at the fast corner, antennas and utilization are missed (figures
+  above and in the sign-off section).
 - Revision B's floorplan with ``u_command_list`` flush west routes
   globally with an overflow of 196 (run b05); it has no detailed route.
 - Placed setup has one outlier in runs b05 and a30, the register-access
   path into ``context2_din0``, which placement repair leaves at -2.9 to
   -3.5 ns and the clock-tree stage repairs (run a29 placed at -0.247 ns).
-- No figure of this record comes from a sign-off run.
+- Every figure of this record but the sign-off section's comes from the
+  flow's own estimates.

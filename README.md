@@ -9,7 +9,7 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A routed on the floorplan by data flow, voice cluster west and mix cluster east (run a27f, routed layout with its antenna diodes, made by flow/pictures.tcl)](doc/routed_a27f.png)
+![Revision A routed from the current netlist on the floorplan by data flow, voice cluster west and mix cluster east (run a29, detailed route without router violation, made by flow/pictures.tcl)](doc/routed_a29.png)
 
 ## Status
 
@@ -30,15 +30,15 @@ d1296b9 to this one, record "Runs a29 and b05"):
   in func and shift mode at three corners after them: setup -0.501 ns at
   the slow corner (190 endpoints), hold 0.072 ns at fast, overflow 25, in
   OpenROAD's estimate on the global routes.
-- Its detailed route converges slowly. Routed twice from the same global
-  routes, the router gave the same counts both times, and stood at 217 and
-  216 violations from its 14th to its 16th iteration (about 3 hours 15
-  minutes), then fell to 31 after its 26th (about 4 hours 50 minutes). The
-  stop ended it unfinished. The markers lie in two spots, in the mix
-  channel beside `u_mix_bank0` and where the voice channel meets the
-  channel above `u_coeff`. Cells cover 87% and 98% of the rows there, and
-  most of that fill comes in the clock-tree stage. No routed layout of the
-  current netlist exists, so it has no sign-off figure either.
+- Its detailed route converges slowly but ends clean. The first try was
+  stopped at the last session's end. Routed again from the same global
+  routes, the router gave the same counts, stood at 216 violations from its
+  14th to its 16th iteration, and reached none after its 36th (301.5
+  minutes on 8 threads). The late markers lay in two spots, in the mix
+  channel beside `u_mix_bank0` and where the voice channel meets the channel
+  above `u_coeff`. Cells cover 87% and 98% of the rows there, and most of
+  that fill comes in the clock-tree stage. The routed layout (finished
+  without an antenna round, for the ECO) has its own sign-off run, below.
 - Run a30 padded every cell by one site in each legalization
   (`DETAIL_PADDING=1`, a trial setting, off by default): after the clock
   trees no 20 um bin was over 90% full (24 in run a29), but the
@@ -76,11 +76,11 @@ Still missed, each in `signoff/pending` with its figure:
 | Check | Run a27f's figure | Cause, and what is done about it |
 |---|---|---|
 | `drc` | one npc.2 marker at (1017.60, 123.50) um | An `o21ai_0` abuts an `and2_0`, whose npc stands 0.16 um inside its left edge; every stage keeps one site clear there from commit c973bbe, not yet on a routed layout |
-| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route converges slowly (31 markers after 26 iterations, unfinished) |
+| `antenna` | 108 nets over the rule (875 before the antenna round) | 72 diodes found no site beside the SRAMs and in the center column's full rows; the ECO's antenna rounds are meant to take the rest, and have not run to the end. Diodes now go in on the global routes (run a29: 916 nets to 201), whose detailed route ended clean (run a29) |
 | `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO's first round repaired both in its own estimate, but did not finish routing |
 | `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO's first round took out the branch buffer above the late registers and moved the far register onto a leaf, but did not finish routing |
 | `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | 542 of the pins are diodes of the antenna round after routing, on nets that it made long. The ECO's first round found 388 slew and 85 capacitance violations and repaired them, but did not finish routing; the global-routing stage now repairs slew after its diodes (run a29) |
-| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is not routed: its detailed route was at 31 markers after 26 iterations when the session ended |
+| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is routed; see its sign-off run below |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
 The ECO stage's first round ran on run a27f's layout. Its repair ended at
@@ -136,11 +136,10 @@ Open besides the sign-off items above (each in `signoff/pending`):
   and diodes (run a29; 68 in runs a26 and a27), 196 in revision B (run b05;
   23,980 in run b04, 181 in runs b02 and b03). The detailed router cleared
   runs a27's and b03's.
-- Revision A's detailed route of the current netlist (run a29) stalled at
-  216 markers, then fell to 31, in two spots whose rows are 87% and 98% full; a route
-  without violation needs those spots kept open in the clock-tree stage
-  (run a31's trial), since padding every legalization cost too much setup
-  (run a30).
+- Revision A's detailed route of the current netlist (run a29) took 301.5
+  minutes, most of it on two spots whose rows are 87% and 98% full. Keeping
+  them open in the clock-tree stage (run a31's trial) should shorten it;
+  padding every legalization cost too much setup (run a30).
 - The routed layouts have the tree builder's clock tree (skew 1.12 ns in
   run a27f's sign-off run, insertion up to 5.75 ns at the slow corner in
   OpenROAD's extraction, against the plan's 0.6 ns and 4.5 ns). The reworked
@@ -190,7 +189,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a27f sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 31 on the current netlist after 26 iterations, unfinished | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
+| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes) | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
 | Detailed route, revision B | no router violation | 0 (43 iterations, 240 minutes) | b03 at cbbbe28 |
 | Routing opens and shorts, parasitics | none | none | a27f sign-off run |
 | Antenna | none | 108 nets | a27f sign-off run |
@@ -200,7 +199,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | IR drop, power | 3% | 0.053%, 162.3 mW at typical on the workload | a27f sign-off run |
 | `rtl` | pass | fail on run a27f's netlist (546 registers, four SRAM write enables); pass on d0937b5's netlist at global placement | a27f sign-off run; record "RTL check and the gain loader's delay line" |
 
-The layout pictures are `doc/routed_a27f.png` (revision A, run a27f),
+The layout pictures are `doc/routed_a29.png` (revision A, run a29, current netlist), `doc/routed_a27f.png` (revision A, run a27f),
 `doc/placed_density.png` (revision A, run a26) and
 `doc/placed_density_revb.png` (revision B, run b02). The congestion maps and
 pictures of the first floorplan are `doc/a15_congestion.svg` and
