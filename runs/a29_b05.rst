@@ -328,6 +328,24 @@ overflows by 10 (met2 1, met3 2, met4 7) with 5,168,155 um of wire, against
 endpoints; run a29 -1.076 ns, 695 endpoints). The stage's repair, diodes
 and hold repair did not end within the session.
 
+Sign-off run of run a29's routed layout
+---------------------------------------
+
+``signoff run signoff/narrows_ame.toml -j 6 -D layout=route/routed`` on the
+finished layout and its GDS, started at the end of the session. The items
+that reported before the session ended::
+
+   PASS  lock, design, size, structure, bench, grid, placement, crossings,
+         coverage, parasitics, corners, equiv, macros, exceptions,
+         constrained, sdc, routing, gatesim, power, lvs, ir, mutants
+   FAIL  rtl          7 of 8 items passed, 1938 s
+           fail pending/*: nothing fails under the pending row narrows_ame:rtl: remove the row
+
+The ``rtl`` check thus passes on the routed netlist of d0937b5, and its
+pending row is removed. Slack, clocks, electrical, antenna, DRC and the
+remaining items had not reported when the session ended; the run was lost
+with it.
+
 What this leaves open
 ---------------------
 

@@ -38,7 +38,16 @@ d1296b9 to this one, record "Runs a29 and b05"):
   channel beside `u_mix_bank0` and where the voice channel meets the channel
   above `u_coeff`. Cells cover 87% and 98% of the rows there, and most of
   that fill comes in the clock-tree stage. The routed layout (finished
-  without an antenna round, for the ECO) has its own sign-off run, below.
+  without an antenna round, for the ECO) got a whole sign-off run at the
+  session's end (`-D layout=route/routed`, commit 94ec03f's flow with this
+  commit's pending rows). By the landing it had passed lock, design, size,
+  structure, bench, grid, placement, crossings, coverage, parasitics,
+  corners, equivalence, macros, exceptions, constrained, SDC, routing,
+  gate-level simulation, power, LVS, IR drop and mutants, and `rtl` passed
+  all seven of its own items (it failed only on its stale pending row, now
+  removed). Slack, clocks, electrical, antenna, DRC and the rest had not
+  reported when the session ended, so the misses table keeps run a27f's
+  figures for them.
 - Run a30 padded every cell by one site in each legalization
   (`DETAIL_PADDING=1`, a trial setting, off by default): after the clock
   trees no 20 um bin was over 90% full (24 in run a29), but the
@@ -80,7 +89,7 @@ Still missed, each in `signoff/pending` with its figure:
 | `slack` | setup -0.726 ns at the slow corner (161 endpoints, equalizer), hold -0.025 ns at fast, -0.018 ns at typical | About 0.7 ns of the setup miss is skew between two branches of the tree builder's tree; the ECO's first round repaired both in its own estimate, but did not finish routing |
 | `clocks` | mix output registers up to 0.591 ns from the mean arrival (89 of 442 over 0.5 ns), one clock pin at 294 ps at typical | The ECO's first round took out the branch buffer above the late registers and moved the far register onto a leaf, but did not finish routing |
 | `electrical` | 2,467 pins over the 0.75 ns slew limit, 84 over their capacitance limit at the slow corner | 542 of the pins are diodes of the antenna round after routing, on nets that it made long. The ECO's first round found 388 slew and 85 capacitance violations and repaired them, but did not finish routing; the global-routing stage now repairs slew after its diodes (run a29) |
-| `rtl` | 546 of 8,895 registers unmatched or different, 15 RTL registers without a partner, four SRAM write enables | Synthesis folded the gain loader's three-word delay line into one widened word. Commit d0937b5 maps arrays to one register a word, and its netlist passes the check on a global placement; its layout (run a29) is routed; see its sign-off run below |
+| `rtl` | passed on run a29's routed layout (current netlist) in its whole sign-off run; the pending row is removed | Commit d0937b5 maps arrays to one register a word, so that every register keeps its name |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
 The ECO stage's first round ran on run a27f's layout. Its repair ended at
