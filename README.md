@@ -206,7 +206,7 @@ built it. The bench figures come from the sign-off run of run a27f and from
 | LVS | clean | clean | a27f sign-off run |
 | Slew and capacitance, slow corner | none | 2,467 slew pins, 84 capacitance pins | a27f sign-off run |
 | IR drop, power | 3% | 0.053%, 162.3 mW at typical on the workload | a27f sign-off run |
-| `rtl` | pass | fail on run a27f's netlist (546 registers, four SRAM write enables); pass on d0937b5's netlist at global placement | a27f sign-off run; record "RTL check and the gain loader's delay line" |
+| `rtl` | pass | pass on run a29's routed layout (7 of 7 own items); fail on run a27f's older netlist | a29 sign-off run at 94ec03f; a27f sign-off run |
 
 The layout pictures are `doc/routed_a29.png` (revision A, run a29, current netlist), `doc/routed_a27f.png` (revision A, run a27f),
 `doc/placed_density.png` (revision A, run a26) and
