@@ -191,10 +191,16 @@ if {$reroute eq "all"} {
     set others [remove_wires $block [lmap net [$block getNets] {$net getName}]]
     puts "Removed the wires of the other $others nets, to route the whole netlist again on its global routes"
 }
+# Bound the router's repair iterations when ROUTE_ITERATIONS is set, and write a marker report every
+# second iteration, as the routing stage does
+set iteration_args {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set iteration_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
-detailed_route \
-    -output_drc $reports/drc.rpt -verbose 1
+detailed_route {*}$iteration_args \
+    -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
 
 # Repair antennas on the new routes, and route again, twice at most
 for {set round 1} {$round <= 2} {incr round} {
@@ -202,7 +208,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     insert_diodes $reports/diodes_round$round.json
-    detailed_route \
+    detailed_route {*}$iteration_args \
         -output_drc $reports/drc.rpt -verbose 1
 }
 set_thread_count 4
