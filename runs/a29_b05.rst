@@ -332,19 +332,50 @@ Sign-off run of run a29's routed layout
 ---------------------------------------
 
 ``signoff run signoff/narrows_ame.toml -j 6 -D layout=route/routed`` on the
-finished layout and its GDS, started at the end of the session. The items
-that reported before the session ended::
+finished layout and its GDS, started at the end of the session. Its report
+(``report.json``, verdict FAIL) was written at 07:41, before the session
+ended, and was read in full at the start of the next session::
 
    PASS  lock, design, size, structure, bench, grid, placement, crossings,
          coverage, parasitics, corners, equiv, macros, exceptions,
          constrained, sdc, routing, gatesim, power, lvs, ir, mutants
-   FAIL  rtl          7 of 8 items passed, 1938 s
-           fail pending/*: nothing fails under the pending row narrows_ame:rtl: remove the row
+   FAIL  rtl          fail pending/*: nothing fails under the pending row narrows_ame:rtl: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row narrows_ame:drc: remove the row
+   FAIL  goals        fail pending/die_*: nothing fails under the pending row narrows_ame:goals:die_*: remove the row
+   OPEN  slack        setup/func/ss_100C_1v60: -1.1284 ns (at least 0), u_register_bridge.core_address[3]$_DFFE_PP_/Q
+                      to u_core.u_memory_arbiter.context2_din0[27]$_DFFE_PP_/D; 127 of 19064 endpoints miss, by 25.79 ns in all
+   OPEN  clocks       slew/func/tt_025C_1v80: 294.09 ps (at most 150),
+                      u_core.u_pipeline.u_multiplier_array.g_multiplier[0].multiplier_b[10]$_DFF_P_/CLK; 1 of 8944 pins over
+   OPEN  electrical   slew/func/ss_100C_1v60: 2325 pins over; worst _075130_/A 2.124 ns (at most 0.75)
+                      capacitance/func/ss_100C_1v60: 55 pins over; worst u_mix_bank3.u_macro/dout1[26] 103.7 fF (at most 27.56)
+                      slew 71 and capacitance 50 pins over at typical, 13 and 43 at fast
+   OPEN  antenna      353 nets break an antenna rule: _000177_ on met2 (ratio 431.25, at most 400.00), ...
+   OPEN  record       runs/signoff.csv holds run a15's figures
 
-The ``rtl`` check thus passes on the routed netlist of d0937b5, and its
-pending row is removed. Slack, clocks, electrical, antenna, DRC and the
-remaining items had not reported when the session ended; the run was lost
-with it.
+The items that pass, with their figures::
+
+   routing     0 of 70686 signal nets open, 0 violations, 0 shorts, 0 nets above met4
+   drc         ran 236 KLayout rules, 0 markers (drc_violations 0)
+   lvs         compared 240214 instances, 71311 nets and 276 ports; 0 opens, 0 shorts
+   rtl         158 of 158 outputs, 8913 of 8913 registers' clocks and resets proved equal to the RTL
+   hold        func and shift: 0.192 ns at slow, 0.063 ns at typical, 0.014 ns at fast
+   port_skew   core_clk 0.272 ns at slow (at most 0.5), fabric_clk 0.023 ns; 0 of 443 and 84 port registers over
+   setup       2.020 ns at typical, 3.240 ns at fast
+   power       171.9 mW on the workload at the typical corner; IR drop 0.053% (VPWR)
+   layout      cell area 796,770 um2, wire 4,026,380 um (met1 1.479 m, met2 1.376 m, met3 0.765 m, met4 0.406 m), 615,530 vias
+
+The whole sign-off run of this layout therefore fails on four classes, each
+a class that the ECO stage repairs: setup at the slow corner (the
+register-access path into ``context2_din0`` through a chain of 18 wire and
+slew buffers of up to 0.63 ns each, then ``u_mix_bank0``'s ``dout1[13]``
+into its capture register at -0.761 ns, where a ``buf_2`` behind a 402 fF
+net takes 1.46 ns), one
+clock pin behind a branch net, slew and capacitance on long nets (456 of the
+2,446 slow-corner slew pins are diodes, 172 wire buffers; the capacitance
+misses are SRAM ``dout1`` pins of ``u_mix_bank3`` and the other banks
+driving long nets), and 353 antenna nets from a finish without an antenna
+round. The DRC row and the ``rtl`` row are removed; the ``goals:die_*`` row
+stays, since CI's run without a layout needs it.
 
 What this leaves open
 ---------------------

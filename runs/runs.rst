@@ -512,13 +512,13 @@ defines it.
      - 59,725
      - "Runs a29 and b04: the netlist with the gain loader's words, repair before detailed routing"
    * - a29 (second detailed route)
-     - detailed route again from run a29's global routes, same counts as the first to iteration 16, then down to 31 violations after iteration 26; unfinished at the session's end
-     - -0.501 (global routes)
-     - -21.6
-     - 0.072 (fast)
+     - detailed route again from run a29's global routes, same counts as the first to iteration 16, no router violation after iteration 36 (301.5 minutes); finished without an antenna round; whole sign-off run
+     - -1.128 (sign-off)
+     - -25.8
+     - 0.014 (fast)
      - 25
-     - see the record
-     -
+     - 0 router, 0 DRC, LVS clean; 353 antenna nets
+     - 44.1%
      - 59,716
      - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
    * - b05
