@@ -171,7 +171,9 @@ route: $(ROUTED_DB)
 # CLOCK_LAYERS, ROUTE_CUGR and ROUTE_CONGESTION_ITERATIONS (global routing), and DETAIL_PADDING (sites of
 # padding on each side of every cell in the legalizations of placement, clock trees and global routing,
 # run a30), and CTS_ROOM_RESERVE (the part of a 20 um bin that stays free when the clock-tree stage moves
-# a leaf and its delay cells into it, run a31); no stamp tracks them.
+# a leaf and its delay cells into it, run a31), and SPOT_WINDOWS (boxes in um) with SPOT_DENSITY (the
+# global placer's density cap there, in percent) and CTS_SPOT_RESERVE (the clock-tree stage's reserve
+# there alone, run a32); no stamp tracks them.
 # ROUTE_THREADS sets the detailed router's threads (8), so that two routes can run side by side;
 # ROUTE_RESUME=repaired starts the global-routing stage again from its database after repair, and
 # ECO_REROUTE=changed makes the ECO route only the nets that it changed (default all, see flow/eco.tcl).

@@ -461,6 +461,24 @@ foreach blockage [$block getBlockages] {
 # CTS_ROOM_RESERVE (0 by default): the part of a bin that must stay free when delay cells and their leaf
 # move into it (run a31 tried 0.3); with 0, a bin needs room for twice their area
 set room_reserve [expr {[info exists ::env(CTS_ROOM_RESERVE)] ? $::env(CTS_ROOM_RESERVE) : 0}]
+# CTS_SPOT_RESERVE (0 by default): the same, only for the bins whose centres lie in SPOT_WINDOWS (um),
+# where run a29's router stalled; run a32 tries 0.4 there and none elsewhere
+set spot_reserve [expr {[info exists ::env(CTS_SPOT_RESERVE)] ? $::env(CTS_SPOT_RESERVE) : 0}]
+set spot_bins {}
+if {$spot_reserve > 0} {
+    set spot_windows [expr {[info exists ::env(SPOT_WINDOWS)] ? $::env(SPOT_WINDOWS) : {}}]
+    foreach {x1 y1 x2 y2} $spot_windows {
+        dict for {key free} $free_area {
+            lassign [split $key ,] i j
+            set center_x [expr {($i + 0.5) * $bin_size / double($dbu)}]
+            set center_y [expr {($j + 0.5) * $bin_size / double($dbu)}]
+            if {$center_x >= $x1 && $center_x <= $x2 && $center_y >= $y1 && $center_y <= $y2} {
+                dict set spot_bins $key 1
+            }
+        }
+    }
+    puts "[dict size $spot_bins] bins of 20 um keep $spot_reserve of their area free for the tree's cells"
+}
 # Centre of the nearest bin within reach bins that has room for twice the given area, or nothing
 proc find_room {x y area reach} {
     set best ""
@@ -470,7 +488,10 @@ proc find_room {x y area reach} {
     for {set i [expr {$i0 - $reach}]} {$i <= $i0 + $reach} {incr i} {
         for {set j [expr {$j0 - $reach}]} {$j <= $j0 + $reach} {incr j} {
             if {![dict exists $::free_area $i,$j]} continue
-            if {$::room_reserve > 0} {
+            if {[dict exists $::spot_bins $i,$j]} {
+                # Keep spot_reserve of a spot's bin free after the cells go in
+                if {[dict get $::free_area $i,$j] - $area < $::spot_reserve * $::bin_size * $::bin_size} continue
+            } elseif {$::room_reserve > 0} {
                 # Keep room_reserve of the bin free after the cells go in
                 if {[dict get $::free_area $i,$j] - $area < $::room_reserve * $::bin_size * $::bin_size} continue
             } elseif {[dict get $::free_area $i,$j] < 2 * $area} {

@@ -57,6 +57,21 @@ if {$step eq "global"} {
         lappend placer_args -routability_driven
     }
 
+    # SPOT_WINDOWS (empty by default): boxes in um, x1 y1 x2 y2 each, where SPOT_DENSITY (percent) caps
+    # the global placer's density with partial blockages, which are dropped after it with the others.
+    # Run a29's detailed route stalled in two such spots, whose rows were 87% and 98% full after the
+    # clock trees (record "Runs a29 and b05"); run a32 tries it.
+    set spot_windows [env_or SPOT_WINDOWS {}]
+    if {[llength $spot_windows] % 4} {
+        error "SPOT_WINDOWS needs four numbers a box: $spot_windows"
+    }
+    if {[env_or SPOT_DENSITY 0] > 0} {
+        foreach {x1 y1 x2 y2} $spot_windows {
+            create_blockage -region [list $x1 $y1 $x2 $y2] -max_density [env_or SPOT_DENSITY 0]
+            puts "Spot window $x1 $y1 $x2 $y2 capped at [env_or SPOT_DENSITY 0]% for global placement"
+        }
+    }
+
     global_placement {*}$placer_args
 
     # Drop the partial blockages over the west row channels, which bind the global placer only;
