@@ -1,0 +1,143 @@
+Runs a29 ECO, a31 and b05: the ECO on revision A's routed layout, the reserve trial's global routes, revision B's detailed route
+===============================================================================================================================
+
+This record follows "Runs a29 and b05" (whose sign-off section gives the
+whole sign-off run of run a29's routed layout, read in full in this
+session). It covers the first ECO round on that layout, the rest of run
+a31's global-routing stage, and the detailed route of run b05.
+
+.. list-table:: Runs of this record
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Input
+   * - a29-eco1
+     - 91f0f87 (``ECO_ROUND=1 ECO_REROUTE=changed ROUTE_ITERATIONS=16
+       ROUTE_THREADS=7``)
+     - run a29's ``route/routed.odb`` and the sign-off run's slow and fast
+       SPEF
+   * - a31 (global stage)
+     - c35c533 with ``CTS_ROOM_RESERVE=0.3`` in the clock-tree stage
+     - run a31's ``cts/cts.odb``
+   * - b05 (detailed route)
+     - f151f3e (``ROUTE_STEP=detail ROUTE_THREADS=7``)
+     - run b05's ``route/global.odb`` (f4efc9a's floorplan)
+
+Run a31's global-routing stage
+------------------------------
+
+The stage had ended before the last session's stop (``route/global.odb``
+at 07:18), and its log was read in this session. Against run a29, from the
+same placement, OpenROAD's figures at the slow corner on the global routes:
+
+.. list-table:: core_clk setup at the slow corner on the global routes
+   :header-rows: 1
+
+   * - Step
+     - a29
+     - a31 (``CTS_ROOM_RESERVE=0.3``)
+   * - First global route (overflow)
+     - -1.076 ns, 695 endpoints (24)
+     - -1.362 ns, 677 endpoints (10)
+   * - After slew, capacitance and setup repair
+     - -0.426 ns, 154 endpoints
+     - -1.187 ns, 132 endpoints
+   * - After diodes and hold repair (final)
+     - -0.501 ns, 190 endpoints
+     - -0.833 ns, 173 endpoints
+   * - Nets over the antenna rule, before and after diodes
+     - 916, 201 (3,236 diodes)
+     - 921, 212 (3,142 diodes)
+   * - Hold at the fast corner (final)
+     - 0.072 ns
+     - 0.061 ns
+   * - Skew at the slow corner (final)
+     - 0.713 ns
+     - 0.798 ns
+
+Run a31's repair left -1.273 ns on two endpoints that a29's repair had
+mended (``RSZ-0062``, "Unable to repair all setup violations"), and ends
+0.33 ns worse than run a29 after its diodes. The reserve takes the crowded
+bins out of the clock-tree database (record "Runs a29 and b05"), but the
+setup that it costs on the global routes is more than the ECO could be
+expected to take back. ``CTS_ROOM_RESERVE`` stays a trial setting, off by
+default, and run a31 is not routed in detail.
+
+First ECO round on run a29's routed layout (a29-eco1)
+-----------------------------------------------------
+
+The round read run a29's ``route/routed.odb`` and the slow and fast SPEF of
+its whole sign-off run, and its first timing report equals sign-off's::
+
+   Corner slow, clock core_clk: WNS -1.128 ns, TNS -25.786 ns, 127 failing endpoints, hold 0.192 ns
+   Corner fast, clock core_clk: WNS 0.000 ns, TNS 0.000 ns, 0 failing endpoints, hold 0.014 ns
+
+Its repair, on sign-off's parasitics for the unchanged nets, took 7.1
+minutes::
+
+   [INFO RSZ-0034] Found 598 slew violations.
+   [INFO RSZ-0036] Found 56 capacitance violations.
+   [INFO RSZ-0039] Resized 482 instances.
+   [INFO RSZ-0038] Inserted 98 buffers in 620 nets.
+   [INFO RSZ-0094] Found 135 endpoints with setup violations.
+       final |       0 |     181 |        1 |     16 |    47 |    +0.0% |    0.001 | ...
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   The ECO changed 2267 nets; removed the wires of 2142
+
+In its own estimate the repair met setup at the slow corner (0.001 ns; the
+hold session's copy, which estimates the new nets from the placement, read
+-0.311 ns on 23 endpoints) and hold with 50 ps to spare in both modes at
+three corners. The legalization of the 115 new and 640 resized cells moved
+one cell up to 351 um.
+
+The round routed only the changed nets (``ECO_REROUTE=changed``, bounded
+to 16 iterations, 7 threads). The router's counts::
+
+   iteration        0       1       2       3
+   a29-eco1     54077   31136   27551   19127    (19, 15, 15 and 43 minutes)
+   a29 (whole)  68604   47097   45375   11858
+
+The marker report after iteration 2 (15,307 markers) puts 6,002 of them in
+the 200 um square x 600 to 800, y 1,000 to 1,200 um and 2,698 in x 600 to
+800, y 600 to 800 um, with 898 at x 1,800 to 2,000, y 400 to 600 um: the
+two spots where run a29's own detailed route had stalled (record "Runs a29
+and b05"), and the voice channel between them. Only 107 of the 755 new or
+resized cells lie in the first square. The rerouted nets, not the edits,
+make the markers: each long net whose wires were removed crosses the rows
+that are 87% and 98% full, and the router cannot place it there without
+ripping up the neighbours' routes. After four iterations and about two
+hours the round stood at 19,127 violations, worse than the whole route of
+the same layout after the same four (11,858), and it was stopped.
+
+The ECO's changed-nets route thus does no better on run a29 than on run
+a27f (record "Runs a29 and b04"), and ``ECO_REROUTE=all`` stays the
+default. Either way, the ECO's routing is as long as a whole detailed route
+of this layout (about five hours on 8 threads), because the two crowded
+spots set its pace. They are the cause to remove: with the rows there below
+about 75% after the clock trees, the router would not stall there.
+Trials so far moved them only at a cost: one site of padding on every cell
+(run a30) cost 6 ns of setup; a 30% reserve where the clock-tree stage puts
+its leaves (run a31, above) cost 0.33 ns. A reserve that applies only to
+the two spots, from global placement on, is the next trial.
+
+Hand-off views of run a29's routed layout
+-----------------------------------------
+
+``flow/views.tcl`` (commit 91f0f87) wrote revision A's hand-off views from
+run a29's ``route/routed.odb``, as ``make handoff LAYOUT=route`` does: the
+abstract, the netlists and the south pin order in one session, each
+corner's SPEF and Liberty model in a session of its own, and the SDC of
+each mode, in about three minutes. The Liberty check
+(``scripts/check_liberty.tcl``, as ``make check-handoff`` runs it) passed at
+the three corners::
+
+   PASS build/rev_a/handoff/narrows_ame__ss_100C_1v60.lib: cell narrows_ame names all 274 signal pins with their directions
+   PASS build/rev_a/handoff/narrows_ame__tt_025C_1v80.lib: cell narrows_ame names all 274 signal pins with their directions
+   PASS build/rev_a/handoff/narrows_ame__ff_n40C_1v95.lib: cell narrows_ame names all 274 signal pins with their directions
+
+Each corner's model has its own delays, as written one corner a session:
+the first clock-to-output entry of ``mix_out_data[1]`` reads 4.852 ns at
+the slow corner, 2.684 ns at typical and 1.756 ns at fast. These views are
+of a layout that is not signed off (its misses are in the record "Runs a29
+and b05").

@@ -115,8 +115,10 @@ Closed:
 - Each revision builds into its own folder (`REVISION=A` or `B`), with its
   own sign-off configuration. `make handoff` writes the GDS, LEF, Liberty and
   SPEF for each corner, the netlist, the SDC for each mode and the south pin
-  order; built from run a27f's routed layout, with the Liberty check
-  passing at all three corners.
+  order; built from run a29's routed layout (each corner's Liberty and
+  SPEF in a session of its own: clock-to-output of `mix_out_data[1]` 4.85,
+  2.68 and 1.76 ns at the slow, typical and fast corners), with the Liberty
+  check (`make check-handoff`) passing at all three corners.
 
 Open besides the sign-off items above (each in `signoff/pending`):
 
