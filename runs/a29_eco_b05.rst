@@ -1,5 +1,5 @@
-Runs a29 ECO, a31 and b05: the ECO on revision A's routed layout, the reserve trial's global routes, revision B's detailed route
-===============================================================================================================================
+Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route
+=================================================================================================================================
 
 This record follows "Runs a29 and b05" (whose sign-off section gives the
 whole sign-off run of run a29's routed layout, read in full in this

@@ -542,12 +542,22 @@ defines it.
      - 59,716
      - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
    * - a31
-     - revision A, clock-tree stage keeping 30% of a bin free where it moves leaves (trial); first global route
-     - -1.050 (after the trees); -1.362 (global routes, before repair)
-     - -2.2 (after the trees)
-     - 0.054 (fast, after the trees)
-     - 10
+     - revision A, clock-tree stage keeping 30% of a bin free where it moves leaves (trial); global route with repair, diodes and hold repair; not adopted
+     - -0.833 (after diodes; -1.187 after repair)
+     - -15.7
+     - 0.061 (fast)
+     - 10 (first route)
      - not routed
      -
      - 59,716
-     - "Runs a29 and b05: revision A's detailed route again, revision B with the command list flush west"
+     - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
+   * - a29-eco1
+     - ECO round 1 on run a29's routed layout with sign-off's parasitics: repair met setup in its own estimate; changed nets (2,142) routed again; stopped after four router iterations
+     - 0.001 (own estimate after repair)
+     -
+     - 0.050 (own estimate)
+     -
+     - 19,127 router violations
+     -
+     - 59,716
+     - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
