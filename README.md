@@ -32,8 +32,15 @@ and exceptions.
 It misses four classes, each one that the ECO stage (`make eco`) repairs
 on the routed database: setup at the slow corner, one clock pin's slew,
 slew and capacitance on long nets, and antennas. The ECO has not yet run
-to the end on any layout; its first round on run a29's layout, routing
-only the nets that it changes, is the current run (record to follow).
+to the end on any layout. Its first round on run a29's layout (record
+"Runs a29-eco1, a31, a32 and b05") met setup and hold in its own estimate
+on sign-off's parasitics, with 98 buffers, 663 resized cells and 8 hold
+buffers; but routing its 2,142 changed nets stood at 19,127 router
+violations after four iterations (two hours), worse than the whole route
+of the same layout, and it was stopped. Its markers lie in the two spots
+where run a29's own route had stalled, rows 87% and 98% full of cells:
+every long net rerouted through them collides there. Run a32 tries to
+keep those spots below that fill from global placement on.
 
 Earlier work of this closure (records "Runs a29 and b04" and "Runs a29
 and b05"):
