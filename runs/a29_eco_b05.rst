@@ -141,3 +141,64 @@ the first clock-to-output entry of ``mix_out_data[1]`` reads 4.852 ns at
 the slow corner, 2.684 ns at typical and 1.756 ns at fast. These views are
 of a layout that is not signed off (its misses are in the record "Runs a29
 and b05").
+
+Run a32: density capped in the two crowded spots
+------------------------------------------------
+
+Run a32 places revision A again from run a29's power-grid database (same
+netlist of d0937b5) with commit 6962120's trial settings::
+
+   SPOT_WINDOWS="1880 480 1990 590 720 960 910 1140" SPOT_DENSITY=35 CTS_SPOT_RESERVE=0.4
+
+The two windows frame the spots where run a29's router stalled: the mix
+channel beside the north-east corner of ``u_mix_bank0``, and the mouth of
+the row channel above ``u_coeff`` where it meets the voice channel. For
+global placement each window holds a partial blockage of 35% (dropped
+after it, as the west row channels' are); in the clock-tree stage the
+126 bins of 20 um whose centres lie in them keep 40% of their area free
+of the leaves and delay cells that the stage moves. Nothing else differs
+from run a29. ``scripts/spot_fill.py`` measures the cell area inside the
+same two windows as "Runs a29 and b05", cells clipped to the window (that
+record counted whole cells that overlap a window, hence its higher
+figures), and the bins of 20 um over 70%, 80% and 90% of their rows:
+
+.. list-table:: Cells in the two spots, percent of the window, and full bins
+   :header-rows: 1
+
+   * - Database
+     - x 1,905 to 1,960, y 510 to 560 um: a29, a32
+     - x 740 to 800, y 1,090 to 1,115 um: a29, a32
+     - Bins over 70, 80, 90%: a29; a32
+   * - Global placement
+     - 43, 21
+     - 43, 16
+     - 68, 12, 2; 65, 10, 1
+   * - Placed (after repair and legalization)
+     - 54, 24
+     - 62, 27
+     - 293, 53, 4; 268, 55, 9
+   * - After the clock trees
+     - 64, 32
+     - 82, 29
+     - 662, 206, 24; 662, 193, 20
+
+Elsewhere the fill is much as in run a29. The fullest bins after the clock
+trees lie at x 1,160 um, y 1,200 to 1,240 um (94 to 97%, as in run a29)
+and x 900 to 1,020 um, y 260 um (92 to 95%).
+
+Timing did not suffer. Global placement's wire length at the placer's
+last timing reweighting rose by 0.5% (HPWL 2,506,891,564 against
+2,493,753,171 DBU). OpenROAD's figures at the slow corner::
+
+   Placed   a32  Clock core_clk: WNS -0.293 ns, TNS -10.015 ns, 129 failing endpoints
+            a29  Clock core_clk: WNS -0.247 ns, TNS -4.165 ns, 59 failing endpoints
+   Trees    a32  Corner slow, clock core_clk: WNS -0.024 ns, TNS -0.076 ns, 5 failing endpoints, hold 0.365 ns
+                 Corner slow, clock core_clk: latency 3.611 to 4.211 ns, skew 0.600 ns
+            a29  Corner slow, clock core_clk: WNS -1.073 ns, TNS -2.338 ns, 9 failing endpoints, hold 0.428 ns
+                 Corner slow, clock core_clk: latency 3.557 to 4.165 ns, skew 0.607 ns
+
+Placed utilization is 40.1% (a29: 40.2%), with the highest cluster at
+46.8%. After the clock trees run a32 meets the plan's skew (0.6 ns) and
+insertion (4.5 ns) budgets with estimated wires, and its setup miss is
+0.024 ns on five endpoints, where run a29's was 1.073 ns on nine (the
+register-access path into ``context2_din0``).
