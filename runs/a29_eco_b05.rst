@@ -202,3 +202,29 @@ Placed utilization is 40.1% (a29: 40.2%), with the highest cluster at
 insertion (4.5 ns) budgets with estimated wires, and its setup miss is
 0.024 ns on five endpoints, where run a29's was 1.073 ns on nine (the
 register-access path into ``context2_din0``).
+
+Run a32's global-routing stage (same flow as run a29's, 33 minutes)::
+
+   First global route   a32  overflow 16 (met2 5, met3 6, met4 5), 5,157,894 um
+                             Corner slow, clock core_clk: WNS -0.872 ns, TNS -177.912 ns, 603 failing endpoints
+                        a29  overflow 24, 5,103,833 um, WNS -1.076 ns, 695 endpoints
+   After repair         a32  WNS -0.650 ns, TNS -13.054 ns, 125 failing endpoints
+                        a29  WNS -0.426 ns, 154 endpoints
+   Antenna              a32  962 nets over the rule, 193 after diodes
+                        a29  916, 201
+   Final (diodes, hold) a32  WNS -0.688 ns, TNS -14.043 ns, 150 failing endpoints; hold 0.050 ns at fast (134 hold cells)
+                             Corner slow, clock core_clk: latency 3.721 to 4.549 ns, skew 0.828 ns
+                        a29  WNS -0.501 ns, 190 endpoints; hold 0.072 ns at fast (108 hold cells); skew 0.713 ns
+
+On the final global-routing database the two spots hold 35% and 30% of
+cells (run a29: 75% and 84%), and 744, 232 and 31 bins are over 70%, 80% and
+90% (a29: 753, 253 and 35). The fullest bins are now x 1,160 um, y 1,200
+to 1,240 um and x 1,900 um, y 1,080 to 1,220 um (up to 99% and 98%); in
+run a29 those held 98% and 94% without stalling its router. Setup on the
+global routes is 0.19 ns worse than run a29's, and the skew there rises
+from 0.600 ns to 0.828 ns, against 0.607 to 0.713 ns in run a29.
+
+Run a32's detailed route was started from this database at 11:14 on 8
+threads, with 16 of overflow left by the first global route (run a29 was
+routed with 24): the question that it answers is whether the router still
+stalls once the two spots are open.
