@@ -228,3 +228,43 @@ Run a32's detailed route was started from this database at 11:14 on 8
 threads, with 16 of overflow left by the first global route (run a29 was
 routed with 24): the question that it answers is whether the router still
 stalls once the two spots are open.
+
+Run a32's detailed route
+------------------------
+
+The router's counts, against run a29 (same netlist and flow, spots not
+capped) and run a27 (the netlist before d0937b5, whose route did not
+stall)::
+
+   iteration       0      1      2      3     4     5     6     7     8
+   a32         67364  45834  43501   9077  1905   977   538   468   369
+   a29         68604  47097  45375  11858  4358  2460  1664  1386  1212
+   a27         63791  41409  38672   7882  2300   970   611   505   354
+
+Iterations 0 to 3 took 16 to 17 minutes each on 8 threads, and the later
+ones 2 to 6. The marker report after iteration 8 (369 markers) holds 292 in
+the 100 um squares x 700 to 800, y 600 to 800 um, 43 at x 1,900 to 2,000,
+y 600 to 700 um and 34 at x 800 to 900, y 900 to 1,000 um. None lies in
+the two capped windows. The first of those squares is the mouth of the row
+channel between ``u_command_list`` and ``u_coeff``, where it meets the voice
+channel: a third spot of the same kind, which run a29's changed-nets ECO
+had also marked (2,698 markers in x 600 to 800, y 600 to 800 um); the
+second lies just above the capped window beside ``u_mix_bank0``.
+
+Run b05's detailed route
+------------------------
+
+Revision B's detailed route ran from run b05's global-routing database
+(overflow 196) on 7 threads, with commit f151f3e's routing stage::
+
+   iteration       0      1      2      3     4     5     6     7     8     9    10   11   12   13   14
+   b05         82113  57427  53876  16031  6197  4246  2945  2435  2150  1809  1097  862  703  604  585
+
+Its iterations took 14 to 25 minutes each from the ninth on. The marker
+report after iteration 14 (585 markers) holds 238 in the 100 um square
+x 800 to 900, y 1,000 to 1,100 um, 138 at x 1,900 to 2,000, y 1,000 to
+1,100 um, 47 each at x 1,900 to 2,000, y 500 to 600 and 1,100 to 1,200 um,
+and 43 at x 700 to 800, y 1,000 to 1,100 um: the mouths of the row
+channels beside ``u_coeff`` and beside the mix banks, as in revision A.
+Revision B's shorter outline moves its row channels, so the windows of run
+a32 do not carry over; its spots are to be capped in their own places.
