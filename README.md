@@ -39,8 +39,8 @@ buffers; but routing its 2,142 changed nets stood at 19,127 router
 violations after four iterations (two hours), worse than the whole route
 of the same layout, and it was stopped. Its markers lie in the two spots
 where run a29's own route had stalled, rows 87% and 98% full of cells:
-every long net rerouted through them collides there. Run a32 tries to
-keep those spots below that fill from global placement on.
+every long net rerouted through them collides there. Run a32 keeps those
+spots below that fill from global placement on (below).
 
 Earlier work of this closure (records "Runs a29 and b04" and "Runs a29
 and b05"):
@@ -61,13 +61,27 @@ and b05"):
   clock-tree stage moves a leaf and its delay cells (`CTS_ROOM_RESERVE=0.3`,
   also a trial setting): at equal setup (-1.050 ns) and skew (0.618 ns)
   its bins over 80% fall from 206 to 76 and over 90% from 24 to 9, and its
-  first global route overflows by 10 (24 in run a29). The rest of its
-  global-routing stage has not been run.
+  first global route overflows by 10 (24 in run a29); but after repair,
+  diodes and hold repair on the global routes its setup is -0.833 ns
+  against run a29's -0.501 ns, and the setting is not adopted.
+- Run a32 (trial settings `SPOT_WINDOWS`, `SPOT_DENSITY=35` and
+  `CTS_SPOT_RESERVE=0.4`, off by default) caps the global placer's density
+  at 35% in two windows over those spots and keeps 40% of their bins free
+  of the clock-tree stage's cells. After the trees the spots hold 32% and
+  29% of cells (`scripts/spot_fill.py`; run a29: 64% and 82%), setup is
+  -0.024 ns and skew 0.600 ns (run a29: -1.073 ns, 0.607 ns); on the
+  global routes after diodes and hold repair setup is -0.688 ns (run a29:
+  -0.501 ns), with an overflow of 16 in the first route. Its detailed route
+  converges as the unstalled route of run a27 did: 369 violations after
+  iteration 8, against 1,212 in run a29, with the rest at a third channel
+  mouth, beside `u_command_list`. It was still running at this commit.
 - Revision B: `u_command_list` stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04; its pins are placed
   from the pin file that revision A's floorplan writes. Its detailed route
-  is the current run.
+  stood at 585 violations after iteration 14 (about five hours on 7
+  threads), its markers at the channel mouths beside `u_coeff` and the mix
+  banks, and was still running at this commit.
 
 Still missed, each in `signoff/pending` with its figure:
 
@@ -134,9 +148,12 @@ Open besides the sign-off items above (each in `signoff/pending`):
   23,980 in run b04, 181 in runs b02 and b03). The detailed router cleared
   runs a27's and b03's.
 - Revision A's detailed route of the current netlist (run a29) took 301.5
-  minutes, most of it on two spots whose rows are 87% and 98% full. Keeping
-  them open in the clock-tree stage (run a31's trial) should shorten it;
-  padding every legalization cost too much setup (run a30).
+  minutes, most of it on two spots whose rows are 87% and 98% full, and the
+  ECO's routing stalls there too. Capping the density in those spots (run
+  a32) removes the stall there at a cost of 0.19 ns of setup on the global
+  routes; a third spot appears beside `u_command_list`, and revision B
+  needs windows of its own. Padding every legalization (run a30) and a
+  reserve in every bin of the clock-tree stage (run a31) cost more setup.
 - The reworked clock tree of run a29 gives skew 0.901 ns and latency
   3.569 to 4.469 ns at the slow corner on the routed layout (OpenROAD's
   extraction), against the plan's 0.6 ns and 4.5 ns; it met both with
@@ -148,8 +165,8 @@ Open besides the sign-off items above (each in `signoff/pending`):
   `context2_din0` that placement's repair leaves and the clock-tree stage
   repairs; -1.116 ns in run b04, -0.60 ns in run b02).
 - Revision B has no routed layout of the current netlist (run b05's
-  detailed route was stopped in its third iteration, since it could not
-  end in the session), and no ECO or sign-off run;
+  detailed route stood at 585 violations after 14 iterations), and no ECO
+  or sign-off run;
   `make signoff` from a clean checkout, which builds both revisions with
   the ECO, has not been run through.
 - The met5 supply straps stop at the core, about 10 um inside the west and
@@ -177,7 +194,7 @@ built it. The bench figures come from the sign-off run of run a29 and from
 | Utilization | 42% (A), 48% (B), within a point | 44.1% (A, routed, target check); 40.3% (A), 46.1% (B) after placement | a29 at 94ec03f; a26, b02 at 4856ff7 |
 | Highest cluster | about 60% | 47.2% (A), 52.2% (B), voice cluster | a26, b02, 4856ff7 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
-| Global-route overflow, revision A | none | 25 (68 in runs a26 and a27, 18,889 on the first floorplan) | a29 at 94ec03f; a26, a27 at 89f6a99 |
+| Global-route overflow, revision A | none | 25 (68 in runs a26 and a27, 18,889 on the first floorplan); 16 in the first route of run a32 (spots capped) | a29 at 94ec03f; a26, a27 at 89f6a99; a32 at 6962120 |
 | Global-route overflow, revision B | none | 196 (23,980 in run b04, 181 in run b02) | b05 at f4efc9a; b04 at 94ec03f; b02 at 4856ff7 |
 | Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | 0.901 ns, latency 3.569 to 4.469 ns (routed, OpenROAD's extraction); 0.607 ns with estimated wires, 0.713 ns on the repaired global routes; run a27f's tree builder's tree 1.117 ns | a29 at 94ec03f (27de734); a27f |
 | Port registers from the mean clock arrival | 0.5 ns | 0.272 ns at the slow corner (run a27f: 0.591 ns) | a29 sign-off run |
@@ -186,8 +203,8 @@ built it. The bench figures come from the sign-off run of run a29 and from
 | Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a29 sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes) | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f |
-| Detailed route, revision B | no router violation | 0 (43 iterations, 240 minutes) | b03 at cbbbe28 |
+| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes); 369 after 8 iterations with the spots capped, still running at this commit | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f; a32 at 6962120 |
+| Detailed route, revision B | no router violation | 0 on the netlist before d0937b5 (43 iterations, 240 minutes); 585 after 14 iterations on the current netlist, still running at this commit | b03 at cbbbe28; b05 at f151f3e |
 | Routing opens and shorts, parasitics | none | none | a29 sign-off run |
 | Antenna | none | 353 nets (finished without an antenna round, for the ECO; run a27f after one round: 108) | a29 sign-off run |
 | DRC (kit's deck) | clean | clean, 236 rules (run a27f: one npc.2 marker; run a15: 21 rules) | a29 sign-off run |
