@@ -561,3 +561,23 @@ defines it.
      -
      - 59,716
      - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
+   * - a32
+     - revision A with the global placer's density capped at 35% and 40% of the tree's bins kept free in two spots (trial); global route with repair, diodes and hold repair; detailed route at 369 violations after iteration 8, unfinished at the session's end
+     - -0.688 (after diodes; -0.024 after the trees)
+     - -14.0
+     - 0.050 (fast)
+     - 16
+     - see the record
+     - 40.1% after placement
+     - 59,716
+     - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
+   * - b05 (detailed route)
+     - revision B's detailed route from run b05's global routes, 585 violations after iteration 14, unfinished at the session's end
+     - -1.299 (global routes)
+     - -46.6
+     - -0.075 (fast)
+     - 196
+     - see the record
+     - 45.8% after placement
+     - 59,716
+     - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
