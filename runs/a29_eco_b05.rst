@@ -241,15 +241,33 @@ stall)::
    a29         68604  47097  45375  11858  4358  2460  1664  1386  1212
    a27         63791  41409  38672   7882  2300   970   611   505   354
 
-Iterations 0 to 3 took 16 to 17 minutes each on 8 threads, and the later
-ones 2 to 6. The marker report after iteration 8 (369 markers) holds 292 in
+and on to the end::
+
+   iteration       9    10    11    12    13    14    15    16    17 ... 25    26
+   a32           239    96    64    58    54    53    53     3     3  2 ... 2     0
+
+The route ended with no router violation after iteration 26, in 131.9
+minutes on 8 threads (run a29: 301.5 minutes and 37 iterations), with
+4,068,497 um of wire and 616,985 vias (run a29: 4,026,379 um and 615,530),
+written to ``route/detailed.odb``. Iterations 0 to 3 took 16 to 17 minutes
+each, and the later ones from under a minute to 9. The marker report after iteration 8 (369 markers) holds 292 in
 the 100 um squares x 700 to 800, y 600 to 800 um, 43 at x 1,900 to 2,000,
 y 600 to 700 um and 34 at x 800 to 900, y 900 to 1,000 um. None lies in
 the two capped windows. The first of those squares is the mouth of the row
 channel between ``u_command_list`` and ``u_coeff``, where it meets the voice
 channel: a third spot of the same kind, which run a29's changed-nets ECO
 had also marked (2,698 markers in x 600 to 800, y 600 to 800 um); the
-second lies just above the capped window beside ``u_mix_bank0``.
+second lies just above the capped window beside ``u_mix_bank0``. The last
+58 markers, after iteration 12, all lay in x 700 to 800, y 600 to 700 um,
+and the router cleared them in 14 more iterations.
+
+Capping the two spots thus takes the stall out of the route and more than
+halves its time, at 0.19 ns of setup on the global routes, which the ECO
+is there to repair; a window at the third mouth would be expected to
+shorten the tail further. The finishing stage (without an antenna round,
+as for run a29) was started at the landing and ended with the session, so
+this record has no figure of the routed layout's timing, and run a32 has
+no sign-off run.
 
 Run b05's detailed route
 ------------------------

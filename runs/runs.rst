@@ -562,7 +562,7 @@ defines it.
      - 59,716
      - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
    * - a32
-     - revision A with the global placer's density capped at 35% and 40% of the tree's bins kept free in two spots (trial); global route with repair, diodes and hold repair; detailed route at 369 violations after iteration 8, unfinished at the session's end
+     - revision A with the global placer's density capped at 35% and 40% of the tree's bins kept free in two spots (trial); global route with repair, diodes and hold repair; detailed route with no router violation after iteration 26 (131.9 minutes on 8 threads)
      - -0.688 (after diodes; -0.024 after the trees)
      - -14.0
      - 0.050 (fast)

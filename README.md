@@ -72,9 +72,10 @@ and b05"):
   -0.024 ns and skew 0.600 ns (run a29: -1.073 ns, 0.607 ns); on the
   global routes after diodes and hold repair setup is -0.688 ns (run a29:
   -0.501 ns), with an overflow of 16 in the first route. Its detailed route
-  converges as the unstalled route of run a27 did: 369 violations after
-  iteration 8, against 1,212 in run a29, with the rest at a third channel
-  mouth, beside `u_command_list`. It was still running at this commit.
+  ended with no router violation after iteration 26, in 131.9 minutes on
+  8 threads, against 301.5 minutes in run a29: the stall is gone. Its
+  last markers lay at a third channel mouth, beside `u_command_list`. The
+  routed layout has no ECO, finish or sign-off run yet.
 - Revision B: `u_command_list` stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04; its pins are placed
@@ -150,9 +151,10 @@ Open besides the sign-off items above (each in `signoff/pending`):
 - Revision A's detailed route of the current netlist (run a29) took 301.5
   minutes, most of it on two spots whose rows are 87% and 98% full, and the
   ECO's routing stalls there too. Capping the density in those spots (run
-  a32) removes the stall there at a cost of 0.19 ns of setup on the global
-  routes; a third spot appears beside `u_command_list`, and revision B
-  needs windows of its own. Padding every legalization (run a30) and a
+  a32) removes the stall there (131.9 minutes to no violation) at a cost
+  of 0.19 ns of setup on the global routes; a third spot appears beside
+  `u_command_list`, and revision B needs windows of its own. The caps are
+  still trial settings, off by default. Padding every legalization (run a30) and a
   reserve in every bin of the clock-tree stage (run a31) cost more setup.
 - The reworked clock tree of run a29 gives skew 0.901 ns and latency
   3.569 to 4.469 ns at the slow corner on the routed layout (OpenROAD's
@@ -203,7 +205,7 @@ built it. The bench figures come from the sign-off run of run a29 and from
 | Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a29 sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes); 369 after 8 iterations with the spots capped, still running at this commit | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f; a32 at 6962120 |
+| Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes); 0 with the spots capped (27 iterations, 131.9 minutes) | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f; a32 at 6962120 |
 | Detailed route, revision B | no router violation | 0 on the netlist before d0937b5 (43 iterations, 240 minutes); 585 after 14 iterations on the current netlist, still running at this commit | b03 at cbbbe28; b05 at f151f3e |
 | Routing opens and shorts, parasitics | none | none | a29 sign-off run |
 | Antenna | none | 353 nets (finished without an antenna round, for the ECO; run a27f after one round: 108) | a29 sign-off run |
