@@ -275,10 +275,11 @@ Run b05's detailed route
 Revision B's detailed route ran from run b05's global-routing database
 (overflow 196) on 7 threads, with commit f151f3e's routing stage::
 
-   iteration       0      1      2      3     4     5     6     7     8     9    10   11   12   13   14
-   b05         82113  57427  53876  16031  6197  4246  2945  2435  2150  1809  1097  862  703  604  585
+   iteration       0      1      2      3     4     5     6     7     8     9    10   11   12   13   14   15
+   b05         82113  57427  53876  16031  6197  4246  2945  2435  2150  1809  1097  862  703  604  585  389
 
-Its iterations took 14 to 25 minutes each from the ninth on. The marker
+Its iterations took 14 to 25 minutes each from the ninth on, and it was
+unfinished when the session ended. The marker
 report after iteration 14 (585 markers) holds 238 in the 100 um square
 x 800 to 900, y 1,000 to 1,100 um, 138 at x 1,900 to 2,000, y 1,000 to
 1,100 um, 47 each at x 1,900 to 2,000, y 500 to 600 and 1,100 to 1,200 um,

@@ -572,7 +572,7 @@ defines it.
      - 59,716
      - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
    * - b05 (detailed route)
-     - revision B's detailed route from run b05's global routes, 585 violations after iteration 14, unfinished at the session's end
+     - revision B's detailed route from run b05's global routes, 389 violations after iteration 15, unfinished at the session's end
      - -1.299 (global routes)
      - -46.6
      - -0.075 (fast)

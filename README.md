@@ -80,7 +80,7 @@ and b05"):
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04; its pins are placed
   from the pin file that revision A's floorplan writes. Its detailed route
-  stood at 585 violations after iteration 14 (about five hours on 7
+  stood at 389 violations after iteration 15 (about 5.5 hours on 7
   threads), its markers at the channel mouths beside `u_coeff` and the mix
   banks, and was still running at this commit.
 
@@ -167,7 +167,7 @@ Open besides the sign-off items above (each in `signoff/pending`):
   `context2_din0` that placement's repair leaves and the clock-tree stage
   repairs; -1.116 ns in run b04, -0.60 ns in run b02).
 - Revision B has no routed layout of the current netlist (run b05's
-  detailed route stood at 585 violations after 14 iterations), and no ECO
+  detailed route stood at 389 violations after 15 iterations), and no ECO
   or sign-off run;
   `make signoff` from a clean checkout, which builds both revisions with
   the ECO, has not been run through.
@@ -206,7 +206,7 @@ built it. The bench figures come from the sign-off run of run a29 and from
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a29 sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
 | Detailed route, revision A | no router violation | 0 on the netlist before d0937b5 (17 iterations, then 14 more for the diodes' nets); 0 on the current netlist (37 iterations, 301.5 minutes); 0 with the spots capped (27 iterations, 131.9 minutes) | a27 at cbbbe28, a27f at 1d4fef9; a29 at 94ec03f; a32 at 6962120 |
-| Detailed route, revision B | no router violation | 0 on the netlist before d0937b5 (43 iterations, 240 minutes); 585 after 14 iterations on the current netlist, still running at this commit | b03 at cbbbe28; b05 at f151f3e |
+| Detailed route, revision B | no router violation | 0 on the netlist before d0937b5 (43 iterations, 240 minutes); 389 after 15 iterations on the current netlist, unfinished at the session's end | b03 at cbbbe28; b05 at f151f3e |
 | Routing opens and shorts, parasitics | none | none | a29 sign-off run |
 | Antenna | none | 353 nets (finished without an antenna round, for the ECO; run a27f after one round: 108) | a29 sign-off run |
 | DRC (kit's deck) | clean | clean, 236 rules (run a27f: one npc.2 marker; run a15: 21 rules) | a29 sign-off run |
