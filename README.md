@@ -82,7 +82,7 @@ and b05"):
   from the pin file that revision A's floorplan writes. Its detailed route
   stood at 389 violations after iteration 15 (about 5.5 hours on 7
   threads), its markers at the channel mouths beside `u_coeff` and the mix
-  banks, and was still running at this commit.
+  banks, and it ended unfinished with the session.
 
 Still missed, each in `signoff/pending` with its figure:
 
