@@ -265,9 +265,20 @@ Capping the two spots thus takes the stall out of the route and more than
 halves its time, at 0.19 ns of setup on the global routes, which the ECO
 is there to repair; a window at the third mouth would be expected to
 shorten the tail further. The finishing stage (without an antenna round,
-as for run a29) was started at the landing and ended with the session, so
-this record has no figure of the routed layout's timing, and run a32 has
-no sign-off run.
+as for run a29, since the ECO takes the antennas) wrote ``route/routed.odb``
+and its DEF; its own figures from OpenROAD's extraction::
+
+   Detailed routing left 0 DRC markers
+   [INFO ANT-0002] Found 324 net violations.
+   Corner slow, clock core_clk: WNS -0.701 ns, TNS -6.380 ns, 39 failing endpoints, hold 0.172 ns
+   Corner fast, clock core_clk: WNS 0.000 ns, TNS 0.000 ns, 0 failing endpoints, hold -0.059 ns
+   Corner slow, clock core_clk: latency 3.685 to 4.724 ns, skew 1.039 ns
+   core_clk at the slow corner: mean arrival 4.203 ns, 443 port registers from -0.324 to +0.187 ns of it, 0 beyond 0.40 ns
+
+Against run a29's finished layout (-0.923 ns on 52 endpoints, hold -0.007
+ns at fast, skew 0.901 ns, 353 antenna nets), setup is better and hold at
+the fast corner and skew are worse; all are the ECO's to repair. Run a32's
+routed layout has no ECO and no sign-off run yet.
 
 Run b05's detailed route
 ------------------------

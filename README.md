@@ -74,8 +74,11 @@ and b05"):
   -0.501 ns), with an overflow of 16 in the first route. Its detailed route
   ended with no router violation after iteration 26, in 131.9 minutes on
   8 threads, against 301.5 minutes in run a29: the stall is gone. Its
-  last markers lay at a third channel mouth, beside `u_command_list`. The
-  routed layout has no ECO, finish or sign-off run yet.
+  last markers lay at a third channel mouth, beside `u_command_list`.
+  Finished without an antenna round, its own figures are setup -0.701 ns
+  at the slow corner (39 endpoints; run a29 -0.923 ns), hold -0.059 ns at
+  fast, skew 1.039 ns and 324 antenna nets; it has no ECO or sign-off run
+  yet.
 - Revision B: `u_command_list` stands flush with its column's west edge,
   so that the pocket west of it joins the voice channel. Run b05's global
   route overflows by 196, against 23,980 in run b04; its pins are placed
