@@ -171,14 +171,32 @@ route: $(ROUTED_DB)
 # CLOCK_LAYERS, ROUTE_CUGR and ROUTE_CONGESTION_ITERATIONS (global routing), and DETAIL_PADDING (sites of
 # padding on each side of every cell in the legalizations of placement, clock trees and global routing,
 # run a30), and CTS_ROOM_RESERVE (the part of a 20 um bin that stays free when the clock-tree stage moves
-# a leaf and its delay cells into it, run a31), and SPOT_WINDOWS (boxes in um) with SPOT_DENSITY (the
-# global placer's density cap there, in percent) and CTS_SPOT_RESERVE (the clock-tree stage's reserve
-# there alone, run a32); no stamp tracks them.
+# a leaf and its delay cells into it, run a31); no stamp tracks them, nor the spot settings below.
 # ROUTE_THREADS sets the detailed router's threads (8), so that two routes can run side by side;
 # ROUTE_RESUME=repaired starts the global-routing stage again from its database after repair, and
 # ECO_REROUTE=changed makes the ECO route only the nets that it changed (default all, see flow/eco.tcl).
 ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
+
+# Each revision's settings for its crowded spots, the channel mouths where the detailed router
+# stalled: global placement caps the density there at SPOT_DENSITY percent and the clock-tree stage
+# keeps CTS_SPOT_RESERVE of those bins free. Revision A's two windows are run a32's, whose detailed
+# route ended with no violation in 132 minutes (run a29, without them: 302); revision B's three are
+# where run b05's route left its markers (run b06). ROUTE_THREADS and ANTENNA_ROUNDS are the ones
+# those runs used: revision A leaves the antennas to the ECO, and revision B routes on seven threads
+# so that its route can run beside revision A's ECO.
+ifeq ($(REVISION),B)
+SPOT_WINDOWS ?= 1880 460 1990 620 1880 960 1990 1210 700 940 910 1120
+ROUTE_THREADS ?= 7
+ANTENNA_ROUNDS ?= 1
+else
+SPOT_WINDOWS ?= 1880 480 1990 590 720 960 910 1140
+ROUTE_THREADS ?= 8
+ANTENNA_ROUNDS ?= 0
+endif
+SPOT_DENSITY ?= 35
+CTS_SPOT_RESERVE ?= 0.4
+export SPOT_WINDOWS SPOT_DENSITY CTS_SPOT_RESERVE ROUTE_THREADS ANTENNA_ROUNDS
 
 DETAILED_DB := $(BUILD_DIR)/route/detailed.odb
 
@@ -196,11 +214,23 @@ ECO_DEF := $(BUILD_DIR)/eco/$(DESIGN).def
 
 eco: $(ECO_DB)
 
-# ECO_ROUNDS rounds, each repairing with the parasitics that the round before extracted; the last
-# round's database, DEF, netlists and SPEF become the ECO's
-ECO_ROUNDS ?= 2
+# Sign-off's own extraction of the routed layout, which the ECO repairs on: a sign-off run of the
+# parasitics check alone, into a folder of its own; the step fails when a corner's SPEF is missing
+ROUTED_PARASITICS_DIR := $(BUILD_DIR)/signoff_routed
+ROUTED_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ROUTED_PARASITICS_DIR)/parasitics/$(corner).spef)
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl
+$(ROUTED_SPEF) &: $(ROUTED_DB)
+	-$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=route/routed --only parasitics --out $(ROUTED_PARASITICS_DIR)
+	@for spef in $(ROUTED_SPEF); do \
+		test -s $$spef && test $$spef -nt $(ROUTED_DB) || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
+	done
+
+# ECO_ROUNDS rounds, each repairing with the parasitics that the round before extracted; the last
+# round's database, DEF, netlists and SPEF become the ECO's; one round by default, since each routes
+# the whole netlist again in detail (about two and a half hours on eight threads)
+ECO_ROUNDS ?= 1
+
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl
 	@mkdir -p $(@D)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		ECO_ROUND=$$round $(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \

@@ -46,10 +46,13 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # Read sign-off's parasitics of each corner, else the routing stage's extraction, else estimate them
-# Sign-off's files count only when they are newer than the routed database. The session itself must
+# Sign-off's files come from its parasitics check on the routed database (make's routed-parasitics
+# step, folder signoff_routed) and count only when they are newer than that database. On run a32's
+# routed layout sign-off read setup at -0.861 ns at the slow corner where the routing stage's own
+# extraction read -0.701 ns, so the ECO repairs on sign-off's figures. The session itself must
 # not extract before the database is written, because extraction drops the router's patches.
 # A later round reads the extraction of the round before.
-set parasitics $build_dir/signoff/parasitics
+set parasitics [env_or ECO_PARASITICS $build_dir/signoff_routed/parasitics]
 set spef_files [dict create slow $parasitics/ss_100C_1v60.spef fast $parasitics/ff_n40C_1v95.spef]
 foreach spef [dict values $spef_files] {
     if {![file exists $spef] || [file mtime $spef] < [file mtime $eco_input]} {
