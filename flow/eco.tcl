@@ -96,6 +96,22 @@ proc layout_state {block} {
 # Take the fill out and let the global router follow the edits
 remove_fillers
 lassign [layout_state $block] cells_before nets_before
+
+# Trial, off by default: with CAPTURE_LIMIT set (um), move the SRAMs' capture registers that stand
+# farther than that from their dout pin to the macro edge beside it (flow/capture.tcl), before the
+# incremental routing starts. In a trial on run a32's routed layout (CAPTURE_LIMIT=150, 141
+# registers) the repair's own estimate on sign-off's parasitics went from -0.345 to -0.110 ns at the
+# slow corner, but the moved registers' output nets, now up to 1,250 um long, carry no parasitics
+# in the repair (EST-0027) and stay unbuffered: estimated from the placement, setup was -1.969 ns on
+# such a net. The rows along the macro edges were also full: the legalization moved registers up to
+# 382 um, u_context2.dout0_q[30] to the macro's east side, and the scan input of each moved register
+# still comes from its old neighbourhood. The trial is not used; the capture registers need room
+# along the macro edges from placement on.
+if {[env_or CAPTURE_LIMIT ""] ne ""} {
+    source flow/capture.tcl
+    move_capture_registers [env_or CAPTURE_LIMIT ""] $::region_halo $reports/capture.rpt
+}
+
 global_route -start_incremental
 
 # Bring the port registers back within sign-off's window of 0.5 ns around the mean clock arrival
