@@ -129,9 +129,9 @@ check-floorplan: $(PLACED_FOR_CHECK)
 
 # Continuous integration: stops after global placement
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals
+	$(SIGNOFF) run $(CONFIG) -D suffix=-ci --only lock,design,bench,coverage,mutants,goals
 	$(MAKE) place-global PLACE_TIMING=0
-	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_DB)
+	$(SIGNOFF) run $(CONFIG) -D suffix=-ci --early $(GLOBAL_DB)
 	$(MAKE) check-floorplan PLACED_FOR_CHECK=$(GLOBAL_DB) PLACE_TIMING=0
 
 clean:

@@ -1,6 +1,7 @@
 # Narrows-AME revision A sign-off
 
 include = "signoff/narrows_ame.limits.toml"
+name = "narrows_ame$suffix"
 design = "design.json"
 
 # Give each tool three times its usual time, because the block is flat: about 59,000 cells from
@@ -10,6 +11,9 @@ patience = 3
 # Layout under sign-off: the ECO's database, or the routed one before the ECO (-D layout=route/routed)
 [vars]
 layout = "eco/eco"
+# Name suffix: CI runs the configuration with -D suffix=-ci and without a layout, so that the pending
+# row for the die goals, which only a layout can measure, applies to CI's run alone
+suffix = ""
 
 # The layout's database and its GDS
 [files]
