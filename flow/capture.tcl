@@ -1,4 +1,4 @@
-# Capture registers of the SRAMs' read data, moved to the macro edge by the ECO
+# Capture registers of the SRAMs' read data, moved to the macro edge (a trial in the ECO and in global placement)
 #
 # An SRAM's dout pins launch on the falling clock edge, so the path from a dout pin to its capture
 # register has half a period (6.1 ns at 82 MHz, less 0.95 ns of clock-to-output at the slow corner).

@@ -82,6 +82,16 @@ if {$step eq "global"} {
         }
     }
 
+    # Trial, off by default: with PLACE_CAPTURE_LIMIT set (um), move each SRAM capture register that
+    # global placement left farther than that from its dout pin to the macro edge beside it, before
+    # the chains are stitched by place, so that repair buffers the register's output net, which has a
+    # whole period, instead of the half-period net from the pin (record "Runs a32-eco1 and b06")
+    if {[env_or PLACE_CAPTURE_LIMIT ""] ne ""} {
+        source flow/capture.tcl
+        move_capture_registers [env_or PLACE_CAPTURE_LIMIT ""] $::region_halo \
+            $build_dir/place/reports/capture.rpt
+    }
+
     # Stitch the scan chains by placement and drive the scan enables
     stitch_scan_chains
     connect_scan_enable
