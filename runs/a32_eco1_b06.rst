@@ -370,3 +370,66 @@ b05's::
    iteration       0      1      2      3     4     5     6     7
    b06         79122  53132  50609  12874  4234  2397  1587  1127
    b05         82113  57427  53876  16031  6197  4246  2945  2435
+
+Run a33: capture registers at their pins from global placement, and a third window
+-----------------------------------------------------------------------------------
+
+Run a33 places revision A again from run a32's power-grid database with
+run a32's settings and two changes, each from a cause found above
+(commit b44787f's flow)::
+
+   SPOT_WINDOWS="1880 480 1990 590 720 960 910 1140 680 560 820 720" SPOT_DENSITY=35 CTS_SPOT_RESERVE=0.4
+   PLACE_CAPTURE_LIMIT=150
+
+The third window covers the channel mouth where the ECO's route stalled;
+``PLACE_CAPTURE_LIMIT`` moves each SRAM capture register that global
+placement left farther than 150 um from its pin to the macro edge beside
+it, ahead of the scan stitching. The step moved 144 registers: 97 of the
+mix banks' ``dout1_q`` (31, 32, 7 and 27 of banks 0 to 3), 19 of
+``u_coeff``'s ``dout1_q``, 24 of ``u_context2``'s and 3 of
+``u_context1``'s ``dout0_q``, and one of ``u_command_list``'s. After the placement stage's repair and
+legalization no SRAM output pin has a load farther than 200 um (run a32:
+131 pins), and the third window holds 20% of cells after the trees (run
+a32: 41%). OpenROAD's figures at the slow corner::
+
+   Placed   a33  Clock core_clk: WNS -0.437 ns, TNS -11.130 ns, 102 failing endpoints
+            a32  Clock core_clk: WNS -0.293 ns, TNS -10.015 ns, 129 failing endpoints
+   Trees    a33  Corner slow, clock core_clk: WNS -0.123 ns, TNS -0.127 ns, 2 failing endpoints, hold 0.394 ns
+                 Corner slow, clock core_clk: latency 3.527 to 4.111 ns, skew 0.584 ns
+            a32  Corner slow, clock core_clk: WNS -0.024 ns, TNS -0.076 ns, 5 failing endpoints, hold 0.365 ns
+                 Corner slow, clock core_clk: latency 3.611 to 4.211 ns, skew 0.600 ns
+
+Placed utilization is 40.1% with the highest cluster at 46.8%, as in run
+a32. The worst placed paths are the register-access path into
+``context2_din0`` (-0.437 ns) and the mix banks' accumulation: from
+``u_mix_bank2.dout1_q[3]``, now at the bank's north edge, to the send
+unit's ``din0`` registers at its south edge (-0.430 ns). That path has a
+whole period and crosses the macro's height, which before lay in the
+half-period path from the pin; after the trees it is met with the rest
+but for two endpoints. With estimated wires both runs stand within the
+placed goal of -0.61 ns, and run a33's tree meets the plan's skew and
+insertion budgets (0.584 ns, 4.111 ns).
+
+Run a33's global-routing stage (commit 64393d5's, 30 minutes)::
+
+   First global route   a33  overflow 17 (met2 2, met3 8, met4 7), 5,112,810 um
+                             Corner slow, clock core_clk: WNS -0.969 ns, TNS -199.535 ns, 700 failing endpoints
+                             Corner slow, clock core_clk: latency 3.602 to 4.282 ns, skew 0.680 ns
+                        a32  overflow 16, 5,157,894 um, WNS -0.872 ns, 603 endpoints
+   After repair         a33  WNS -0.512 ns, TNS -11.489 ns, 103 failing endpoints
+                        a32  WNS -0.650 ns, 125 endpoints
+   Antenna              a33  867 nets over the rule, 3,259 and 1,154 diodes, 41 after them
+                        a32  962, 193
+   Final (diodes, hold) a33  WNS -0.325 ns, TNS -10.940 ns, 106 failing endpoints; hold 0.054 ns at fast (21 hold cells)
+                             Corner slow, clock core_clk: latency 3.602 to 4.287 ns, skew 0.685 ns
+                        a32  WNS -0.688 ns, 150 endpoints; hold 0.050 ns at fast (134 hold cells); skew 0.828 ns
+                        a29  WNS -0.501 ns, 190 endpoints; hold 0.072 ns at fast; skew 0.713 ns
+
+On the global routes run a33 is the best revision A so far: setup 0.36 ns
+better than run a32 and 0.18 ns better than run a29, skew 0.685 ns
+against 0.828 ns, insertion within the plan's 4.5 ns, 41 nets over the
+antenna rule after the diodes against 193, and a sixth of run a32's hold
+cells. Its detailed route was not started: at about two hours it could not
+end before this session's stop, which ends every run. ``PLACE_CAPTURE_LIMIT``
+and the third window stay trial settings until a detailed route and a
+sign-off run of run a33 confirm them.

@@ -581,3 +581,53 @@ defines it.
      - 45.8% after placement
      - 59,716
      - "Runs a29-eco1, a31, a32 and b05: the ECO on revision A's routed layout, density in the crowded spots, revision B's detailed route"
+   * - a32 (sign-off)
+     - whole sign-off run of run a32's routed layout: DRC, LVS, routing, rtl and clocks pass; misses setup at slow, hold at fast and typical on one scan path, slew and capacitance, antennas
+     - -0.861 (slow)
+     - -22.7
+     - -0.019 (fast)
+     - 16 (first route)
+     - clean (236 rules)
+     - 44.3% routed (target check)
+     - 59,707
+     - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
+   * - a32-eco1
+     - ECO round 1 on run a32's routed layout with sign-off's parasitics: repair to -0.345 ns in its own estimate; whole reroute stopped after nine iterations at 4,088 router violations (3,189 at a third channel mouth)
+     - -0.345 (own estimate after repair)
+     -
+     - 0.050 (own estimate)
+     -
+     - 4,088 router violations
+     -
+     - 59,707
+     - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
+   * - capture trial
+     - the ECO's repair after moving 141 SRAM capture registers to their pins (CAPTURE_LIMIT=150, trial, off); not routed
+     - -0.110 (own estimate), -1.969 (estimated from the placement)
+     -
+     -
+     -
+     - not routed
+     -
+     - 59,707
+     - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
+   * - b06
+     - revision B with three crowded spots capped (67809cc's defaults for revision B); global route with repair, diodes and hold repair; detailed route
+     - -1.801 (after diodes; -0.840 after the trees)
+     - -77.0
+     - -0.039 (fast)
+     - 216
+     - see the record
+     - 46.3% after placement
+     - 59,716
+     - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
+   * - a33
+     - revision A with the SRAM capture registers moved to their pins in global placement and a third density window (trials); global route with repair, diodes and hold repair; not routed in detail
+     - -0.325 (after diodes; -0.437 placed, -0.123 after the trees)
+     - -10.9
+     - 0.054 (fast)
+     - 17
+     - not routed
+     - 40.1% after placement
+     - 59,716
+     - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"

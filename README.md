@@ -66,8 +66,17 @@ b04"):
   `CAPTURE_LIMIT`, off) improved the repair's estimate from -0.345 to
   -0.110 ns but found the macro-edge rows full and left the moved
   registers' long output nets unbuffered (-1.969 ns estimated from the
-  placement). The registers need room along the macro edges from
-  placement on; that is not built yet.
+  placement).
+- Run a33 moves the capture registers to their pins in global placement
+  instead, ahead of scan stitching (`PLACE_CAPTURE_LIMIT=150`, trial), and
+  caps a third window at the mouth where the ECO's route stalled. No SRAM
+  output pin then has a load farther than 200 um (run a32: 131 pins). On
+  the global routes it is the best revision A so far: setup -0.325 ns
+  after diodes and hold repair (run a32: -0.688 ns, run a29: -0.501 ns),
+  hold 0.054 ns at fast, skew 0.685 ns, overflow 17 in the first route and
+  41 nets over the antenna rule after diodes (run a32: 193). Its detailed
+  route, ECO and sign-off have not run: they could not end in this
+  session.
 - Run b06 (revision B with three crowded spots capped): the spots hold
   32% to 35% of cells after the trees (run b05: 56% to 63%); placed setup
   -1.650 ns (run b05 -2.928 ns), -0.840 ns after the trees; its first
@@ -139,9 +148,10 @@ Open besides the sign-off items above (each in `signoff/pending`):
   route (run a32; 24 in run a29, 18,889 on the first floorplan), 216 in
   revision B (run b06; 196 in run b05, 23,980 in run b04). The detailed
   router cleared runs a27's, a29's, a32's and b03's.
-- The SRAMs' capture registers stand far from their macros (above); a
-  third crowded channel mouth (x 680 to 820, y 560 to 720 um in revision
-  A) stalls the ECO's route and slowed the tail of run a32's.
+- The SRAMs' capture registers stand far from their macros in run a32's
+  layout, and a third crowded channel mouth (x 680 to 820, y 560 to 720
+  um in revision A) stalls the ECO's route; run a33's trial settings
+  address both and are judged only at global route so far.
 - The clock tree of run a32 gives skew 0.620 ns and insertion 3.879 to
   4.499 ns at the slow corner on the routed layout (target check), against
   the plan's 0.6 ns and 4.5 ns. Routed utilization is 44.3% against 42%
