@@ -367,9 +367,33 @@ spots, set the skew, and its latency reaches 5.3 ns against the plan's
 Run b06's detailed route (7 threads, commit 64393d5's stage), against run
 b05's::
 
-   iteration       0      1      2      3     4     5     6     7
-   b06         79122  53132  50609  12874  4234  2397  1587  1127
-   b05         82113  57427  53876  16031  6197  4246  2945  2435
+   iteration       0      1      2      3     4     5     6     7     8    9   10   11   12 ...  15
+   b06         79122  53132  50609  12874  4234  2397  1587  1127   784  665  343  131  122 ...  111
+   b05         82113  57427  53876  16031  6197  4246  2945  2435  2150 1809 1097  862  703 ...  389
+
+and on to the end::
+
+   iteration      16   17   18   19   20   21 ... 26   27 ... 31   32 ... 34   35   36   37
+   b06           109  109   48   38   20   19 ... 19    7 ...  6    3 ...  3    2    2    0
+
+The route ended with no router violation after iteration 37, in 194.9
+minutes on 7 threads (a run that was beside revision A's ECO and sign-off
+runs for most of its time), with 4,450,828 um of wire and 645,297 vias.
+It is revision B's first detailed route of the current netlist without a
+violation (run b05 stood at 389 after iteration 15 and 5.5 hours). The
+marker report after iteration 12 (122 markers) held 109 at x 1,800 to
+2,000, y 500 to 600 um, beside the north-east corner of ``u_mix_bank0``,
+partly outside the capped window; the router cleared them in 25 more
+iterations.
+
+``scripts/compare_pins.py`` compared the pins of run a32's routed DEF
+with a DEF written from run b06's ``route/detailed.odb``
+(``scripts/write_def.tcl``); the finishing stage does not move pins::
+
+   Pin comparison passed: 274 pins identical in name, layer and rectangle
+
+The finishing stage (one antenna round and fill, as make runs it for
+revision B) was started at 19:07.
 
 Run a33: capture registers at their pins from global placement, and a third window
 -----------------------------------------------------------------------------------

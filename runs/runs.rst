@@ -612,7 +612,7 @@ defines it.
      - 59,707
      - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
    * - b06
-     - revision B with three crowded spots capped (67809cc's defaults for revision B); global route with repair, diodes and hold repair; detailed route
+     - revision B with three crowded spots capped (67809cc's defaults for revision B); global route with repair, diodes and hold repair; detailed route with no router violation after iteration 37 (194.9 minutes on 7 threads)
      - -1.801 (after diodes; -0.840 after the trees)
      - -77.0
      - -0.039 (fast)

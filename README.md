@@ -82,7 +82,10 @@ b04"):
   -1.650 ns (run b05 -2.928 ns), -0.840 ns after the trees; its first
   global route overflows by 216 (b05: 196), and on the global routes
   setup is -1.801 ns, hold -0.039 ns at fast and skew 1.365 ns. Its
-  detailed route is recorded in "Runs a32-eco1 and b06".
+  detailed route ended with no router violation after 37 iterations
+  (194.9 minutes on 7 threads), revision B's first of the current netlist,
+  and its pins equal run a32's routed layout's (`scripts/compare_pins.py`,
+  274 pins). Its finishing stage, ECO and sign-off run have not ended.
 - Run a32 capped the global placer's density at 35% in the two spots
   where run a29's router stalled, and kept 40% of their bins free in the
   clock-tree stage (`SPOT_WINDOWS`, `SPOT_DENSITY`, `CTS_SPOT_RESERVE`,
@@ -160,8 +163,8 @@ Open besides the sign-off items above (each in `signoff/pending`):
 - Placed setup meets its goal of -0.61 ns in revision A (-0.293 ns, run
   a32; -0.247 ns in run a29) and misses it in revision B (-1.650 ns in
   run b06, -2.928 ns in run b05).
-- Revision B has no routed layout of the current netlist yet (run b06's
-  detailed route is in its record), and no ECO or sign-off run;
+- Revision B's routed layout of the current netlist (run b06) has no
+  finished database, ECO or sign-off run yet;
   `make signoff` from a clean checkout, which builds both revisions with
   the ECO, has not been run through.
 - The met5 supply straps stop at the core, about 10 um inside the west and
@@ -198,11 +201,11 @@ a32-eco1 and b06"). The bench figures come from that run and from
 | Port registers from the mean clock arrival | 0.5 ns | 0.332 ns at the slow corner | a32 sign-off run |
 | Clock-pin slew, typical | 150 ps | 141 ps (run a29: 294 ps on one pin) | a32 sign-off run |
 | Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
-| Pins of revision A and B | identical | 274 identical; revision B places them from revision A's pin file | floorplans, bd7691d; 2649291 |
+| Pins of revision A and B | identical | 274 identical in name, layer and rectangle on the routed layouts (run a32's routed DEF against run b06's detailed route); revision B places them from revision A's pin file | a32, b06 (`scripts/compare_pins.py`); floorplans, bd7691d |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a32 sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
 | Detailed route, revision A | no router violation | 0 (26 iterations, 131.9 minutes on 8 threads; run a29: 301.5 minutes); the ECO's whole reroute stood at 4,088 after 9 iterations and was stopped | a32 at 6962120; a32-eco1 at 67809cc |
-| Detailed route, revision B | no router violation | see run b06's record; 389 after 15 iterations in run b05, unfinished; 0 on the netlist before d0937b5 | b06 at 64393d5; b05 at f151f3e; b03 at cbbbe28 |
+| Detailed route, revision B | no router violation | 0 (37 iterations, 194.9 minutes on 7 threads); 389 after 15 iterations in run b05, unfinished | b06 at 64393d5; b05 at f151f3e |
 | Routing opens and shorts, parasitics | none | none | a32 sign-off run |
 | Antenna | none | 324 nets (finished without an antenna round, for the ECO; run a27f after one round: 108) | a32 sign-off run |
 | DRC (kit's deck) | clean | clean, 236 rules | a32 sign-off run |
