@@ -393,7 +393,18 @@ with a DEF written from run b06's ``route/detailed.odb``
    Pin comparison passed: 274 pins identical in name, layer and rectangle
 
 The finishing stage (one antenna round and fill, as make runs it for
-revision B) was started at 19:07.
+revision B) found 374 nets over the antenna rule on the detailed routes,
+put diodes in (192 of them dropped because they could not be legalized,
+``repair_antennas`` stopped with ``DPL-0036``), removed the wires of the
+1,468 nets with diodes and routed them again. Four minutes into that
+route the router stopped::
+
+   [ERROR DRT-1231] Pin u_core.u_mix_output.mix_out_data\[7\]$_DFFE_PN0P_/RESET_B does not have access point
+   Error: finish.tcl, 48 DRT-1231
+
+so run b06 has no finished database. The stage is to place the diodes
+without taking a neighbour's pin access, or to leave the antennas to the
+ECO as revision A does (``ANTENNA_ROUNDS=0``); neither was run.
 
 Run a33: capture registers at their pins from global placement, and a third window
 -----------------------------------------------------------------------------------

@@ -85,7 +85,9 @@ b04"):
   detailed route ended with no router violation after 37 iterations
   (194.9 minutes on 7 threads), revision B's first of the current netlist,
   and its pins equal run a32's routed layout's (`scripts/compare_pins.py`,
-  274 pins). Its finishing stage, ECO and sign-off run have not ended.
+  274 pins). Its finishing stage's antenna round stopped in its route
+  with `DRT-1231` (a register's `RESET_B` pin left without access beside
+  the new diodes), so it has no finished database, ECO or sign-off run.
 - Run a32 capped the global placer's density at 35% in the two spots
   where run a29's router stalled, and kept 40% of their bins free in the
   clock-tree stage (`SPOT_WINDOWS`, `SPOT_DENSITY`, `CTS_SPOT_RESERVE`,
