@@ -174,7 +174,9 @@ route: $(ROUTED_DB)
 # a leaf and its delay cells into it, run a31); no stamp tracks them, nor the spot settings below.
 # ROUTE_THREADS sets the detailed router's threads (8), so that two routes can run side by side;
 # ROUTE_RESUME=repaired starts the global-routing stage again from its database after repair, and
-# ECO_REROUTE=changed makes the ECO route only the nets that it changed (default all, see flow/eco.tcl).
+# ECO_REROUTE=changed makes the ECO route only the nets that it changed (default all, see flow/eco.tcl),
+# and ECO_GLOBAL=incremental keeps the ECO's incremental global routes as the guides of its whole detailed
+# route (default full: a whole global route of the repaired netlist first).
 ROUTE_ITERATIONS ?=
 export ROUTE_ITERATIONS
 

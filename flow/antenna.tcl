@@ -143,3 +143,63 @@ proc settle_placement {} {
     }
     check_placement -verbose
 }
+
+# Route in detail after diodes, and mend a pin that the new diodes left without an access point
+# The antenna round of run b06's finishing stage stopped with DRT-1231 on the RESET_B pin of
+# u_core.u_mix_output.mix_out_data[7], a register beside diodes that the round had just placed, which
+# ended the stage. Here such a stop drops the diodes within 3 um of that cell, destroys the wires of the
+# cell's nets and of those diodes' nets, and routes again, three times at most; the dropped diodes'
+# nets stay in the antenna report after routing. Any other error stops the stage as before.
+proc detailed_route_after_diodes {args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set try 1} {$try <= 3} {incr try} {
+        if {![catch {tee -variable listing [list detailed_route {*}$args]} message]} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $listing -> name pin]} {
+            error $message
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $name/$pin, a cell that the database does not hold"
+        }
+        set box [$inst getBBox]
+        set reach [expr {3 * $dbu}]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+        set dropped 0
+        foreach other [$block getInsts] {
+            if {![string match ANTENNA_* [$other getName]]} continue
+            set obox [$other getBBox]
+            if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach ||
+                [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
+            set diode_net [[$other findITerm DIODE] getNet]
+            if {$diode_net ne "NULL"} {
+                dict set nets [$diode_net getName] 1
+            }
+            foreach iterm [$other getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $other
+            incr dropped
+        }
+        set destroyed 0
+        foreach net_name [dict keys $nets] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "Detailed routing stopped with DRT-1231 on $name/$pin (try $try): dropped $dropped diodes\
+            within 3 um of it and destroyed the wires of $destroyed nets; routing again"
+    }
+    error "DRT-1231 still stops detailed routing after three tries"
+}

@@ -209,6 +209,19 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 if {$reroute eq "all"} {
     set others [remove_wires $block [lmap net [$block getNets] {$net getName}]]
     puts "Removed the wires of the other $others nets, to route the whole netlist again on its global routes"
+    # ECO_GLOBAL=full (the default) routes the whole repaired netlist globally again from scratch,
+    # with the routing stage's congestion iterations, before the detailed route; ECO_GLOBAL=incremental
+    # keeps the incremental global routes as guides. No ECO routed on the incremental guides has ended:
+    # on run a32's layout the whole detailed route held 3,189 of its 4,088 markers at one channel mouth
+    # (x 720-780, y 620-680 um) after nine iterations, where the ECO had placed no cell and where the
+    # routing stage's own detailed route, on guides from a whole global route, had ended with none.
+    if {[env_or ECO_GLOBAL full] eq "full"} {
+        set start [clock seconds]
+        global_route -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 15] -allow_congestion \
+            -congestion_report_file $reports/congestion_full.rpt -verbose
+        puts [format "Whole global route of the repaired netlist took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+        write_guides $eco_stem.guide
+    }
 }
 # Bound the router's repair iterations when ROUTE_ITERATIONS is set, and write a marker report every
 # second iteration, as the routing stage does
@@ -220,6 +233,8 @@ set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
 detailed_route {*}$iteration_args \
     -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
+# Keep the whole route before the antenna rounds, so that a stop in them loses no routing
+write_db ${eco_stem}_detailed.odb
 
 # Repair antennas on the new routes, and route again, twice at most
 for {set round 1} {$round <= 2} {incr round} {
@@ -227,7 +242,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     insert_diodes $reports/diodes_round$round.json
-    detailed_route {*}$iteration_args \
+    detailed_route_after_diodes {*}$iteration_args \
         -output_drc $reports/drc.rpt -verbose 1
 }
 set_thread_count 4

@@ -43,7 +43,7 @@ for {set round 1} {$round <= [env_or ANTENNA_ROUNDS 1]} {incr round} {
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after detailed routing"
     insert_diodes $build_dir/route/reports/diodes_round$round.json
-    detailed_route {*}$iteration_args \
+    detailed_route_after_diodes {*}$iteration_args \
         -output_drc $build_dir/route/reports/drc.rpt -verbose 1
 }
 set_thread_count 4
