@@ -182,23 +182,28 @@ export ROUTE_ITERATIONS
 
 # Each revision's settings for its crowded spots, the channel mouths where the detailed router
 # stalled: global placement caps the density there at SPOT_DENSITY percent and the clock-tree stage
-# keeps CTS_SPOT_RESERVE of those bins free. Revision A's two windows are run a32's, whose detailed
-# route ended with no violation in 132 minutes (run a29, without them: 302); revision B's three are
-# where run b05's route left its markers (run b06). ROUTE_THREADS and ANTENNA_ROUNDS are the ones
-# those runs used: revision A leaves the antennas to the ECO, and revision B routes on seven threads
-# so that its route can run beside revision A's ECO.
+# keeps CTS_SPOT_RESERVE of those bins free. Revision A's three windows are run a33's: run a32's two,
+# whose detailed route ended with no violation in 132 minutes (run a29, without them: 302), and the
+# mouth where run a32's ECO route stalled; run a33 also moves the SRAMs' far capture registers to
+# their pins in global placement (PLACE_CAPTURE_LIMIT, um), and its detailed route ended with no
+# violation in 78.5 minutes. Revision B's three are where run b05's route left its markers (run b06).
+# ROUTE_THREADS and ANTENNA_ROUNDS are the ones those runs used: both leave the antennas to the ECO
+# (run b06's finishing round stopped with DRT-1231), and revision B routes on seven threads so that
+# its route can run beside revision A's.
 ifeq ($(REVISION),B)
 SPOT_WINDOWS ?= 1880 460 1990 620 1880 960 1990 1210 700 940 910 1120
 ROUTE_THREADS ?= 7
-ANTENNA_ROUNDS ?= 1
+ANTENNA_ROUNDS ?= 0
+PLACE_CAPTURE_LIMIT ?=
 else
-SPOT_WINDOWS ?= 1880 480 1990 590 720 960 910 1140
+SPOT_WINDOWS ?= 1880 480 1990 590 720 960 910 1140 680 560 820 720
 ROUTE_THREADS ?= 8
 ANTENNA_ROUNDS ?= 0
+PLACE_CAPTURE_LIMIT ?= 150
 endif
 SPOT_DENSITY ?= 35
 CTS_SPOT_RESERVE ?= 0.4
-export SPOT_WINDOWS SPOT_DENSITY CTS_SPOT_RESERVE ROUTE_THREADS ANTENNA_ROUNDS
+export SPOT_WINDOWS SPOT_DENSITY CTS_SPOT_RESERVE ROUTE_THREADS ANTENNA_ROUNDS PLACE_CAPTURE_LIMIT
 
 DETAILED_DB := $(BUILD_DIR)/route/detailed.odb
 

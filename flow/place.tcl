@@ -82,10 +82,12 @@ if {$step eq "global"} {
         }
     }
 
-    # Trial, off by default: with PLACE_CAPTURE_LIMIT set (um), move each SRAM capture register that
-    # global placement left farther than that from its dout pin to the macro edge beside it, before
-    # the chains are stitched by place, so that repair buffers the register's output net, which has a
-    # whole period, instead of the half-period net from the pin (record "Runs a32-eco1 and b06")
+    # With PLACE_CAPTURE_LIMIT set (um; revision A's default 150, from run a33, off for revision B),
+    # move each SRAM capture register that global placement left farther than that from its dout pin
+    # to the macro edge beside it, before the chains are stitched by place, so that repair buffers the
+    # register's output net, which has a whole period, instead of the half-period net from the pin
+    # (record "Runs a32-eco1 and b06"; run a33's routed setup in the flow's extraction, -0.320 ns on
+    # 17 endpoints, against run a32's -0.701 ns on 39)
     if {[env_or PLACE_CAPTURE_LIMIT ""] ne ""} {
         source flow/capture.tcl
         move_capture_registers [env_or PLACE_CAPTURE_LIMIT ""] $::region_halo \
