@@ -112,6 +112,15 @@ if {[env_or CAPTURE_LIMIT ""] ne ""} {
     move_capture_registers [env_or CAPTURE_LIMIT ""] $::region_halo $reports/capture.rpt
 }
 
+# Split the clock leaf nets whose loads stand farther than ECO_CLOCK_LEAF_LIMIT um from their driver
+# (600 by default; flow/clock_leaves.tcl): on run a33's routed layout one such net, 756 um from its
+# clkbuf_16 to its farthest register, missed sign-off's clock-pin slew at the typical corner (227 ps,
+# at most 150), which the ECO's repair does not touch; 0 turns the step off
+if {[env_or ECO_CLOCK_LEAF_LIMIT 600] > 0} {
+    source flow/clock_leaves.tcl
+    mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 600] 300 $reports/clock_leaves.rpt
+}
+
 global_route -start_incremental
 
 # Bring the port registers back within sign-off's window of 0.5 ns around the mean clock arrival
