@@ -101,9 +101,12 @@ close $order_file
 set east_pins {frame_strobe irq}
 
 # West and east pins below two thirds of the height of revision A, and of revision B, which loses a north strip
-# of an eighth of the free area
+# of an eighth of revision A's geometric free area: 86.91 um, to the outline height of 1,614.34 um that the
+# specification gives revision B (this check's own free area, 1,869,791 um2 on revision A, excludes the
+# halos and gave 85.9 um, a limit 0.7 um too high)
 # A revision B layout is itself the shorter outline, so both limits are two thirds of its height
-set strip [expr {$revision eq "B" ? 0.0 : $free / 8.0 / $die_width}]
+set revision_b_height 1614.34
+set strip [expr {$revision eq "B" ? 0.0 : $die_height - $revision_b_height}]
 set limit_a [expr {2.0 / 3.0 * $die_height}]
 set limit_b [expr {2.0 / 3.0 * ($die_height - $strip)}]
 puts [format "     west and east pins below %.1f um (revision A) and %.1f um (revision B, strip %.1f um)" \
