@@ -107,7 +107,7 @@ $(PLACE_STAMP):
 	@rm -f $(BUILD_DIR)/place/timing-*.stamp
 	@touch $@
 
-$(GLOBAL_DB): $(PDN_DB) $(PLACE_STAMP) flow/place.tcl flow/common.tcl flow/regions.tcl flow/scan.tcl $(SDC_FILES)
+$(GLOBAL_DB): $(PDN_DB) $(PLACE_STAMP) flow/place.tcl flow/common.tcl flow/regions.tcl flow/scan.tcl flow/capture.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	PLACE_STEP=global $(OPENROAD_RUN) -log $(BUILD_DIR)/place/global.log flow/place.tcl
 
@@ -237,7 +237,7 @@ $(ROUTED_SPEF) &: $(ROUTED_DB)
 # the whole netlist again in detail (about two and a half hours on eight threads)
 ECO_ROUNDS ?= 1
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl
 	@mkdir -p $(@D)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		ECO_ROUND=$$round $(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \

@@ -60,9 +60,22 @@ foreach spef [dict values $spef_files] {
         break
     }
 }
+# A later round reads sign-off's parasitics of the round before when ECO_PARASITICS names them and
+# they are newer than that round's database, else that round's own extraction
 if {$eco_round > 1} {
     set previous $eco_dir/round[expr {$eco_round - 1}].spef
-    set spef_files [dict create slow $previous fast $previous]
+    set own 1
+    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+        set own 0
+        foreach spef [dict values $spef_files] {
+            if {![file exists $spef] || [file mtime $spef] < [file mtime $eco_input]} {
+                set own 1
+            }
+        }
+    }
+    if {$own} {
+        set spef_files [dict create slow $previous fast $previous]
+    }
 }
 if {[file exists [dict get $spef_files slow]]} {
     dict for {corner spef} $spef_files {
