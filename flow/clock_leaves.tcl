@@ -1,13 +1,20 @@
-# Clock nets whose loads stand far from their driver, mended on a placed or routed database
+# Clock leaf nets whose loads stand far from their driver, mended on a placed or routed database
 #
 # Run a33's routed layout missed sign-off's clock-pin slew (150 ps at the typical corner) on 7 register
 # clock pins, all on one leaf net, clknet_leaf_479_core_clk_pin: its clkbuf_16 stood at x 1156 um and its
 # 7 registers at x 1473 to 1883 um (830 um of net span, 227 ps at u_core.u_pipeline.g_send[0].u_send.csb1).
 # Here every core clock leaf net (one with a register or SRAM clock pin) driven by a tree cell whose
 # load stands farther than `limit` um from the driver has its loads split into groups of at most 12
-# within `span` um (the clock-tree stage's split_sinks); the driver moves to the group nearest it when it stands more than 100 um off that group,
-# and each other group gets a copy of the driver on the same input net, placed among its loads. Antenna
-# diodes stay on the driver's net. New and moved cells are left PLACED for the caller's legalization.
+# within `span` um (the clock-tree stage's split_sinks), and each group but the one nearest the driver
+# gets a copy of the driver, placed beside the driver on the same input net, as the clock-tree stage
+# places its copies: the long wire then runs on the copy's own net to its group alone, and the net above
+# gains one input pin and no wire. Antenna diodes stay on the driver's net. New cells are left PLACED
+# for the caller's legalization.
+#
+# The first version (commit 06ef42a, run a33-eco1) placed the copies among their loads and moved the
+# driver: on clknet_leaf_491 the copies hung 400 um of new wire on the net of the delay cell
+# clkdly_1176_core_clk (clkdlybuf4s25_2) above the leaf driver, whose slew rose to 1.78 ns, and the
+# ECO's layout read core_clk skew 2.501 ns and hold -1.124 ns at the slow corner.
 
 # Pin position of an instance: the centre of its box
 proc leaf_pin_xy {iterm} {
@@ -38,7 +45,6 @@ proc mend_far_clock_leaves {limit span report {apply 1}} {
     set dbu [$block getDbUnitsPerMicron]
     set limit_dbu [expr {$limit * $dbu}]
     set copies 0
-    set moved 0
     set mended 0
     set lines {}
     # Take the list of nets first, since copies add nets
@@ -98,19 +104,10 @@ proc mend_far_clock_leaves {limit span report {apply 1}} {
         lappend lines [format "%-40s %-36s %3d loads, farthest %6.1f um, %d groups" [$net getName] \
             [[$inst getMaster] getName] [llength $loads] [expr {$farthest / double($dbu)}] [llength $groups]]
         if {!$apply} continue
-        set width [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        if {$best > 100 * $dbu} {
-            $inst setPlacementStatus PLACED
-            $inst setLocation [expr {round($kept_x) - $width / 2}] [expr {round($kept_y) - $height / 2}]
-            incr moved
-        }
         if {[llength $groups] < 2} continue
         set input_net [[$inst findITerm A] getNet]
         foreach group $groups {
             if {$group eq $kept} continue
-            set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
-            set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
             set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_mend_${copies}_core_clk]
             set copy_net [odb::dbNet_create $block clknet_mend_${copies}_core_clk]
             $copy_net setSigType CLOCK
@@ -121,7 +118,7 @@ proc mend_far_clock_leaves {limit span report {apply 1}} {
                 $iterm disconnect
                 $iterm connect $copy_net
             }
-            $copy setLocation [expr {round($x) - $width / 2}] [expr {round($y) - $height / 2}]
+            $copy setLocation {*}[$inst getLocation]
             $copy setPlacementStatus PLACED
             incr copies
         }
@@ -132,6 +129,6 @@ proc mend_far_clock_leaves {limit span report {apply 1}} {
         puts $handle $line
     }
     close $handle
-    puts "Clock nets with a load beyond $limit um: $mended; drivers moved: $moved, copies added: $copies ($report)"
+    puts "Clock leaf nets with a load beyond $limit um: $mended; copies added beside their drivers: $copies ($report)"
     return $mended
 }

@@ -125,13 +125,17 @@ if {[env_or CAPTURE_LIMIT ""] ne ""} {
     move_capture_registers [env_or CAPTURE_LIMIT ""] $::region_halo $reports/capture.rpt
 }
 
-# Split the clock leaf nets whose loads stand farther than ECO_CLOCK_LEAF_LIMIT um from their driver
-# (600 by default; flow/clock_leaves.tcl): on run a33's routed layout one such net, 756 um from its
+# Trial, off by default: split the clock leaf nets whose loads stand farther than ECO_CLOCK_LEAF_LIMIT
+# um from their driver (flow/clock_leaves.tcl). On run a33's routed layout one such net, 756 um from its
 # clkbuf_16 to its farthest register, missed sign-off's clock-pin slew at the typical corner (227 ps,
-# at most 150), which the ECO's repair does not touch; 0 turns the step off
-if {[env_or ECO_CLOCK_LEAF_LIMIT 600] > 0} {
+# at most 150), which the ECO's repair does not touch. The step's first version, which placed the
+# copies among their loads, broke the tree in run a33-eco1 (skew 2.501 ns, hold -1.124 ns at the slow
+# corner); the present version, with the copies beside their drivers, has been judged only with
+# placement estimates (worst slew of the 23 pins 0.199 ns before and 0.189 ns after), not on a routed
+# layout, so it stays off (0) until a run shows that it mends the slew without moving the skew.
+if {[env_or ECO_CLOCK_LEAF_LIMIT 0] > 0} {
     source flow/clock_leaves.tcl
-    mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 600] 300 $reports/clock_leaves.rpt
+    mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 0] 300 $reports/clock_leaves.rpt
 }
 
 global_route -start_incremental
