@@ -631,3 +631,43 @@ defines it.
      - 40.1% after placement
      - 59,716
      - "Runs a32-eco1 and b06: sign-off of run a32's routed layout, its ECO, and revision B with its crowded spots capped"
+   * - a33 (routed)
+     - detailed route of run a33 with no router violation after 16 iterations (78.5 minutes on 8 threads), finished without an antenna round; sign-off's timing part: hold, routing and parasitics pass, port registers within 0.162 ns; setup, slew, capacitance, antennas (180 nets) and clock-pin slew (7 pins on one leaf net) missed
+     - -0.538 (sign-off, slow; -0.320 in the flow's extraction)
+     - -14.1
+     - 0.011 (sign-off)
+     - 17 (first route)
+     - 0 router violations
+     - 44.2% routed (target check; skew 0.389 ns, insertion 3.827 to 4.216 ns)
+     - 59,716
+     - "Runs a33, a33-eco1 and b06-eco1: revision A routed with its capture registers at their SRAMs, and the first ECOs routed to the end"
+   * - b06 (finished, sign-off)
+     - run b06's finishing stage without an antenna round, and sign-off's timing part: routing and parasitics pass; setup, hold, slew, capacitance, antennas (374 nets), port skew and clock-pin slew missed
+     - -2.157 (sign-off, slow; -1.797 in the flow's extraction)
+     - -99.9
+     - -0.085 (sign-off, slow)
+     - 216 (first route)
+     - 0 router violations
+     - 52.1% routed (target check; skew 1.147 ns, insertion 4.296 to 5.443 ns)
+     - 59,716
+     - "Runs a33, a33-eco1 and b06-eco1: revision A routed with its capture registers at their SRAMs, and the first ECOs routed to the end"
+   * - a33-eco1
+     - ECO round 1 on run a33's routed layout with sign-off's parasitics and the clock-leaf step's first version; whole global route (overflow 43) and whole detailed route with no violation after 10 iterations, the first ECO route to end; two antenna rounds left 41 nets; the clock-leaf step broke the tree (skew 2.501 ns), so the layout is not signed off
+     - -0.899 (the ECO's extraction, slow; -0.144 in the repair's own estimate)
+     - -24.2
+     - -1.124 (slow), -0.448 (fast)
+     - 43 (whole route of the repaired netlist)
+     - 0 router violations
+     -
+     - 59,716
+     - "Runs a33, a33-eco1 and b06-eco1: revision A routed with its capture registers at their SRAMs, and the first ECOs routed to the end"
+   * - b06-eco1
+     - ECO round 1 on run b06's finished layout with sign-off's parasitics; whole global route (overflow 465) and whole detailed route with no violation after 22 iterations; sign-off's timing part on that route before the antenna rounds, whose first was still routing when the session ended
+     - -3.273 (sign-off, slow, before the antenna rounds; -0.867 in the hold session's estimate)
+     - -78.3
+     - passes (sign-off)
+     - 465 (whole route of the repaired netlist)
+     - 0 router violations
+     -
+     - 59,716
+     - "Runs a33, a33-eco1 and b06-eco1: revision A routed with its capture registers at their SRAMs, and the first ECOs routed to the end"

@@ -9,56 +9,85 @@ hub feeds it source samples and takes the mix over three valid/ready streams.
 It is one flat sky130hd block with nine SRAM macros, a core clock of 82 MHz
 and a fabric clock of 50 MHz.
 
-![Revision A routed from the current netlist on the floorplan by data flow, voice cluster west and mix cluster east (run a32, detailed route without router violation, two crowded spots capped; made by flow/pictures.tcl)](doc/routed_a32.png)
+![Revision A routed from the current netlist on the floorplan by data flow, voice cluster west and mix cluster east (run a33: SRAM capture registers at their pins, three crowded spots capped, detailed route without router violation; made by flow/pictures.tcl)](doc/routed_a33.png)
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not declared. The
-latest whole `signoff run` is of revision A's routed layout of run a32
-(the current netlist of d0937b5; flow of commit 6962120 with the settings
-that commit 67809cc makes revision A's defaults; finished without an
-antenna round, for the ECO; configuration of 64393d5), and it ends
-`SIGNOFF FAIL`. The table below gives its figures, and the run record
-"Runs a32-eco1 and b06" its report lines. In that run the routing (no
-open, no short, no rule fault), DRC (the kit's deck, no marker), LVS,
-`rtl`, the clock check (clock-pin slew 141 ps at typical, port registers
-within 0.332 ns of the mean arrival at the slow corner), setup at the
-typical and fast corners, parasitics, IR drop and power (172.6 mW at the
-typical corner on the workload) all pass, as do lock, design, bench,
-coverage, mutants, gate-level simulation, size, equivalence, structure,
-crossings, placement, macros, grid, corners, SDC, constrained and
-exceptions.
+best routed layout of revision A is run a33's (the current netlist of
+d0937b5; flow of cfe0a35 with the settings that commit bffa695 makes
+revision A's defaults; finished without an antenna round, for the ECO).
+Sign-off's timing part on it (`--only
+parasitics,slack,clocks,electrical,antenna,routing`, configuration of
+7404782) reads setup -0.538 ns at the slow corner, hold passing at every
+corner in both modes, the port registers within 0.162 ns of the mean
+clock arrival, and clean routing; it misses setup, slew, capacitance,
+antennas and, on one clock leaf net, the clock-pin slew. The target
+check reads core_clk skew 0.389 ns and insertion 3.827 to 4.216 ns at
+the slow corner, within the plan's 0.6 ns and 4.5 ns. The run record
+"Runs a33, a33-eco1 and b06-eco1" gives the report lines. No whole
+sign-off run of run a33's layout exists; the latest whole run is of run
+a32's layout (record "Runs a32-eco1 and b06"), which passes routing,
+DRC, LVS, `rtl`, the clock check, parasitics, IR drop and power
+(172.6 mW at the typical corner on the workload), as well as lock,
+design, bench, coverage, mutants, gate-level simulation, size,
+equivalence, structure, crossings, placement, macros, grid, corners,
+SDC, constrained and exceptions, and ends `SIGNOFF FAIL` on slack,
+electrical, antenna and record.
 
-It misses setup at the slow corner, hold by 19 ps on one scan path, slew
-and capacitance on long nets, and antennas, each of which the ECO stage
-(`make eco`) is there to repair on the routed database. The ECO has not
-run to the end on any layout. Its round on run a32's layout repaired
-setup to -0.345 ns and hold in its own estimate on sign-off's parasitics,
-but its whole detailed route stalled at a third crowded channel mouth
-(3,189 of its 4,088 router violations after nine iterations, x 720 to 780,
-y 620 to 680 um) and was stopped. The clock and goals checks failed in
-that run only on two pending rows left unused: the clock row is removed,
-and the row for the die goals, which CI needs because it runs without a
-layout, now applies to CI's run alone (`-D suffix=-ci`).
+The ECO stage (`make eco`) now routes to the end. Since commit 5b89520
+it routes the whole repaired netlist globally again before its whole
+detailed route; on run a33's layout (run a33-eco1) that route ended with
+no router violation after 10 iterations, the first ECO route of the
+project to end, and two antenna rounds left 41 nets. That round's
+layout is not signed off: its clock-leaf step, added to mend the clock
+leaf net, hung copies of a leaf driver on a delay cell's net and broke
+the tree (skew 2.501 ns, hold -1.124 ns at the slow corner in the ECO's
+own extraction). The step is now a trial, off by default, with its
+copies beside their drivers (commit 3f0ef2c), and the next ECO round
+starts again from run a33's routed database.
 
 Still missed, each in `signoff/pending` with its figure:
 
-| Check | Run a32's figure (whole sign-off run) | Cause, and what is done about it |
+| Check | Run a33's figure (sign-off's timing part); run a32's whole run in brackets | Cause, and what is done about it |
 |---|---|---|
-| `slack` | setup -0.861 ns at the slow corner (110 of 19,071 endpoints); typical 1.913 ns and fast 2.951 ns pass; hold -0.019 ns at fast and -0.007 ns at typical on one scan path, both modes | Register-access paths from `core_address` into `context2_din0` cross the die through about 16 wire buffers (the ECO's repair mends them); SRAM read data launches on the falling edge, and some capture registers stand up to 1,256 um from their `dout` pin (`u_context2.dout0_q[17]`, -0.699 ns), which setup repair cannot move |
-| `electrical` | 2,251 pins over the 0.75 ns slew limit and 63 over their capacitance limit at the slow corner | Long nets: wire buffers and antenna diodes, and SRAM `dout` pins driving long nets to far capture registers. The ECO's `repair_design` on sign-off's parasitics |
-| `antenna` | 324 nets over the rule | Finished without an antenna round, for the ECO, whose antenna rounds follow its routing |
+| `slack` | setup -0.538 ns at the slow corner (112 of 19,071 endpoints, 14.1 ns in all); hold passes at every corner in both modes [setup -0.861 ns; hold -0.019 ns at fast on one scan path] | The worst paths run inside the equalizer (`mean` to `table_slope`: wide fanout, two `mux4` stages, and 0.67 ns lost to the skew between the tree's two halves); the ECO's repair reached -0.144 ns in its own estimate on this layout, but that round's layout is not signed off (see above) |
+| `electrical` | 2,546 pins over the 0.75 ns slew limit and 10 over their capacitance limit at the slow corner [2,251 and 63] | Long nets with wire buffers; the SRAM capacitance misses fell from 63 to 10 with the capture registers at their pins. The ECO's `repair_design` on sign-off's parasitics |
+| `antenna` | 180 nets over the rule [324] | Finished without an antenna round, for the ECO; the ECO's two rounds left 41 nets where diodes could not be legalized beside their pins |
+| `clocks` | clock-pin slew 226.64 ps at typical on 7 pins of one leaf net (at most 150) [passes, 141 ps] | `clknet_leaf_479_core_clk_pin`'s `clkbuf_16` stands 756 um from its farthest register; the ECO's clock-leaf step (trial, off) has not yet mended it on a routed layout |
 | `record` | `runs/signoff.csv` holds run a15's figures | Rewritten with `--record` on the layout that is signed off |
 
-Besides sign-off, the target check measures run a32's routed utilization
-at 44.3% against 42% within a point, and core_clk skew at 0.620 ns with
-insertion 3.879 to 4.499 ns at the slow corner against the plan's 0.6 ns
-and 4.5 ns.
+Revision B (run b06, sign-off's timing part on its finished layout):
+setup -2.157 ns at the slow corner on 305 endpoints, hold -0.085 ns,
+2,483 slew pins, 374 antenna nets, port skew 0.629 ns and clock-pin slew
+385.5 ps on 14 pins; the target check reads utilization 52.1% against
+48% and core_clk skew 1.147 ns with insertion up to 5.443 ns. Its ECO
+round (run b06-eco1) routed to no router violation after a whole global
+route that overflowed by 465; on that route, before its antenna rounds
+(which did not end in the session), sign-off's timing part reads hold
+passing but setup -3.273 ns and a worst slew of 7.4 ns.
 
-Work of this closure, newest first (records "Runs a32-eco1 and b06",
-"Runs a29-eco1, a31, a32 and b05", "Runs a29 and b05", "Runs a29 and
-b04"):
+Besides sign-off, the target check measures run a33's routed utilization
+at 44.2% against 42% within a point (run a32: 44.3%).
 
+Work of this closure, newest first (records "Runs a33, a33-eco1 and
+b06-eco1", "Runs a32-eco1 and b06", "Runs a29-eco1, a31, a32 and b05",
+"Runs a29 and b05", "Runs a29 and b04"):
+
+- Run a33's detailed route ended with no router violation in 78.5
+  minutes on 8 threads (run a32: 131.9), and its settings (a third
+  density window, capture registers at their SRAMs) are revision A's
+  defaults from commit bffa695. On its routed layout sign-off's setup is
+  0.32 ns better than on run a32's (-0.538 against -0.861 ns), hold
+  passes, and the tree meets the plan's skew and insertion.
+- The ECO routes the repaired netlist on a whole new global route
+  (`ECO_GLOBAL=full`, the default), keeps its detailed route before the
+  antenna rounds, and mends a `DRT-1231` stop after diodes, which had
+  ended run b06's finishing stage. Runs a33-eco1 and b06-eco1 are the
+  first ECO rounds whose routes ended with no router violation. In
+  revision B the whole route of the repaired netlist overflowed by 465
+  and setup came out worse than before the round (-3.273 against -2.157
+  ns).
 - The SRAMs' capture registers: 133 of the 576 SRAM output pins have a
   load farther than 200 um, nearly always the pin's one capture register
   (24 of `u_context2`'s 32 `dout0_q`, all of `u_mix_bank0`'s `dout1_q`).
@@ -74,9 +103,7 @@ b04"):
   the global routes it is the best revision A so far: setup -0.325 ns
   after diodes and hold repair (run a32: -0.688 ns, run a29: -0.501 ns),
   hold 0.054 ns at fast, skew 0.685 ns, overflow 17 in the first route and
-  41 nets over the antenna rule after diodes (run a32: 193). Its detailed
-  route, ECO and sign-off have not run: they could not end in this
-  session.
+  41 nets over the antenna rule after diodes (run a32: 193).
 - Run b06 (revision B with three crowded spots capped): the spots hold
   32% to 35% of cells after the trees (run b05: 56% to 63%); placed setup
   -1.650 ns (run b05 -2.928 ns), -0.840 ns after the trees; its first
@@ -149,26 +176,27 @@ Closed:
 
 Open besides the sign-off items above (each in `signoff/pending`):
 
-- Global routing still overflows a little: 16 in revision A's first
-  route (run a32; 24 in run a29, 18,889 on the first floorplan), 216 in
-  revision B (run b06; 196 in run b05, 23,980 in run b04). The detailed
-  router cleared runs a27's, a29's, a32's and b03's.
-- The SRAMs' capture registers stand far from their macros in run a32's
-  layout, and a third crowded channel mouth (x 680 to 820, y 560 to 720
-  um in revision A) stalls the ECO's route; run a33's trial settings
-  address both and are judged only at global route so far.
-- The clock tree of run a32 gives skew 0.620 ns and insertion 3.879 to
-  4.499 ns at the slow corner on the routed layout (target check), against
-  the plan's 0.6 ns and 4.5 ns. Routed utilization is 44.3% against 42%
-  within a point (the trees, repair and about 3,600 diodes add four
-  points to placement's 40.1%).
-- Placed setup meets its goal of -0.61 ns in revision A (-0.293 ns, run
-  a32; -0.247 ns in run a29) and misses it in revision B (-1.650 ns in
+- Global routing still overflows a little: 17 in revision A's first
+  route (run a33; 16 in run a32, 18,889 on the first floorplan) and 43
+  in the ECO's whole route of the repaired netlist (run a33-eco1); 216
+  in revision B's first route (run b06) and 465 in its ECO's (run
+  b06-eco1). The detailed router cleared every one of them.
+- Routed utilization is 44.2% against 42% within a point in revision A
+  (run a33) and 52.1% against 48% in revision B (run b06): the trees,
+  repair and antenna diodes add four to six points to placement's 40.1%
+  and 46.3%.
+- Revision B's clock tree gives skew 1.147 ns and insertion up to 5.443
+  ns at the slow corner on run b06's routed layout, against the plan's
+  0.6 ns and 4.5 ns, which revision A now meets.
+- Placed setup meets its goal of -0.61 ns in revision A (-0.437 ns, run
+  a33; -0.293 ns in run a32) and misses it in revision B (-1.650 ns in
   run b06, -2.928 ns in run b05).
-- Revision B's routed layout of the current netlist (run b06) has no
-  finished database, ECO or sign-off run yet;
-  `make signoff` from a clean checkout, which builds both revisions with
-  the ECO, has not been run through.
+- No whole sign-off run of revision B exists, and `make signoff` from a
+  clean checkout, which builds both revisions with their ECOs, has not
+  been run through: in this project's runs the detailed route alone took
+  78 to 195 minutes a revision, the ECO round about three hours and a
+  whole sign-off run about forty minutes, besides placement, the trees
+  and global routing, which is more than one session for both.
 - The met5 supply straps stop at the core, about 10 um inside the west and
   east edges; the chip's grid may need the straps taken to the edge
   (Narrows-AME integration notes).
@@ -182,7 +210,11 @@ built it. "a32 sign-off run" is the whole sign-off run of run a32's routed
 layout (flow 6962120 with the spot settings that 67809cc makes revision
 A's defaults, netlist of d0937b5, configuration of 64393d5; record "Runs
 a32-eco1 and b06"). The bench figures come from that run and from
-`.ci/run` on a clean clone.
+`.ci/run` on a clean clone. "a33 timing part" is sign-off's timing part
+(`--only parasitics,slack,clocks,electrical,antenna,routing`,
+configuration of 7404782) on run a33's routed layout (flow cfe0a35 with
+the settings that bffa695 makes revision A's defaults; record "Runs a33,
+a33-eco1 and b06-eco1"), and "b06 timing part" the same on run b06's.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -190,34 +222,34 @@ a32-eco1 and b06"). The bench figures come from that run and from
 | 64-voice pass | 52,384 cycles | 49,264 cycles | bench `workload`, a32 sign-off run |
 | Frame of four passes | 218,666 cycles | 199,879 cycles | bench `workload`, a32 sign-off run |
 | Bench, coverage, mutants, gate-level simulation | pass | pass | a32 sign-off run |
-| core_clk setup after placement | WNS at least -0.61 ns | -0.293 ns (A), -1.650 ns (B); -0.247 ns (A) and -2.928 ns (B) without the spot caps | a32 at 6962120, b06 at 64393d5; a29 at 27de734, b05 at f4efc9a |
-| core_clk setup after repair on the global routes | 0 ns | -0.688 ns (A) after diodes, slew and hold repair, hold 0.050 ns at fast; -1.801 ns (B), hold -0.039 ns at fast | a32 at 6962120; b06 at 64393d5 |
-| core_clk setup, routed, sign-off | 0 ns at every corner | -0.861 ns at the slow corner (110 endpoints), 1.913 ns at typical, 2.951 ns at fast (run a29: -1.128 ns at slow) | a32 sign-off run |
-| Hold, routed, sign-off | 0 ns at every corner, both modes | -0.019 ns at fast and -0.007 ns at typical on one scan path, 0.129 ns at slow, both modes (run a29: 0.014 ns at fast) | a32 sign-off run |
-| Utilization | 42% (A), 48% (B), within a point | 44.3% (A, routed, target check); 40.1% (A), 46.3% (B) after placement | a32 at 6962120; b06 at 64393d5 |
+| core_clk setup after placement | WNS at least -0.61 ns | -0.437 ns (A, with the capture registers moved), -1.650 ns (B); run a32: -0.293 ns (A); -2.928 ns (B) without the spot caps | a33 at cfe0a35, b06 at 64393d5; a32 at 6962120, b05 at f4efc9a |
+| core_clk setup after repair on the global routes | 0 ns | -0.325 ns (A) after diodes, slew and hold repair, hold 0.054 ns at fast (run a32: -0.688 ns); -1.801 ns (B), hold -0.039 ns at fast | a33 at cfe0a35; a32 at 6962120; b06 at 64393d5 |
+| core_clk setup, routed, sign-off | 0 ns at every corner | A: -0.538 ns at the slow corner (112 endpoints); run a32: -0.861 ns at slow, 1.913 ns at typical, 2.951 ns at fast. B: -2.157 ns at slow (305 endpoints) | a33 timing part; a32 sign-off run; b06 timing part |
+| Hold, routed, sign-off | 0 ns at every corner, both modes | A: passes (0.011 ns at the slow corner's worst); run a32: -0.019 ns at fast on one scan path. B: -0.085 ns at slow | a33 timing part; a32 sign-off run; b06 timing part |
+| Utilization | 42% (A), 48% (B), within a point | 44.2% (A, routed, target check; run a32 44.3%); 52.1% (B, routed); 40.1% (A), 46.3% (B) after placement | a33 at cfe0a35; b06 at 64393d5 |
 | Highest cluster | about 60% | 46.8% (A), 51.9% (B), voice cluster | a32, b06 |
 | Center column crossing | 55 to 71 nets | 73 nets (RTL), 185 of 630 met3 tracks at the cut with the data edges | `make budget`, a22 |
-| Global-route overflow, revision A | none | 16 in the first route (24 in run a29, 18,889 on the first floorplan) | a32 at 6962120; a29 at 94ec03f |
-| Global-route overflow, revision B | none | 216 (196 in run b05, 23,980 in run b04) | b06 at 64393d5; b05 at f4efc9a |
-| Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | 0.620 ns, insertion 3.879 to 4.499 ns (routed, target check); 0.600 ns with estimated wires; sign-off's figure 0.658 ns | a32 at 6962120; a32 sign-off run |
-| Port registers from the mean clock arrival | 0.5 ns | 0.332 ns at the slow corner | a32 sign-off run |
-| Clock-pin slew, typical | 150 ps | 141 ps (run a29: 294 ps on one pin) | a32 sign-off run |
+| Global-route overflow, revision A | none | 17 in the first route (16 in run a32, 18,889 on the first floorplan); 43 in the ECO's whole route | a33 at cfe0a35; a32 at 6962120; a33-eco1 at 06ef42a |
+| Global-route overflow, revision B | none | 216 (196 in run b05, 23,980 in run b04); 465 in the ECO's whole route | b06 at 64393d5; b06-eco1 at 5b89520 |
+| Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | A: 0.389 ns, insertion 3.827 to 4.216 ns (routed, target check; run a32: 0.620 ns, up to 4.499 ns). B: 1.147 ns, insertion 4.296 to 5.443 ns | a33 at cfe0a35; a32 at 6962120; b06 at 64393d5 |
+| Port registers from the mean clock arrival | 0.5 ns | A: 0.162 ns at the slow corner (run a32: 0.332 ns). B: 0.629 ns | a33 timing part; a32 sign-off run; b06 timing part |
+| Clock-pin slew, typical | 150 ps | A: 226.64 ps on 7 pins of one leaf net (run a32: 141 ps). B: 385.5 ps on 14 pins | a33 timing part; a32 sign-off run; b06 timing part |
 | Buffer nets across a macro | none | 0 after placement and after the tree (A and B) | a26, b02, 4856ff7 |
 | Pins of revision A and B | identical | 274 identical in name, layer and rectangle on the routed layouts (run a32's routed DEF against run b06's detailed route); revision B places them from revision A's pin file | a32, b06 (`scripts/compare_pins.py`); floorplans, bd7691d |
 | Outline, revision A | 2,722 x 1,701.25 um | 2,722 x 1,701.25 um (die goals pass) | a32 sign-off run |
 | Outline, revision B | 2,722 x 1,614.34 um | 2,722 x 1,614.34 um | floorplan |
-| Detailed route, revision A | no router violation | 0 (26 iterations, 131.9 minutes on 8 threads; run a29: 301.5 minutes); the ECO's whole reroute stood at 4,088 after 9 iterations and was stopped | a32 at 6962120; a32-eco1 at 67809cc |
-| Detailed route, revision B | no router violation | 0 (37 iterations, 194.9 minutes on 7 threads); 389 after 15 iterations in run b05, unfinished | b06 at 64393d5; b05 at f151f3e |
-| Routing opens and shorts, parasitics | none | none | a32 sign-off run |
-| Antenna | none | 324 nets (finished without an antenna round, for the ECO; run a27f after one round: 108) | a32 sign-off run |
+| Detailed route, revision A | no router violation | 0 (16 iterations, 78.5 minutes on 8 threads; run a32: 131.9 minutes); the ECO's whole route: 0 after 10 iterations | a33 at cfe0a35; a33-eco1 at 06ef42a |
+| Detailed route, revision B | no router violation | 0 (37 iterations, 194.9 minutes on 7 threads); the ECO's whole route: 0 after 22 iterations | b06 at 64393d5; b06-eco1 at 5b89520 |
+| Routing opens and shorts, parasitics | none | none (A and B) | a33 and b06 timing parts; a32 sign-off run |
+| Antenna | none | A: 180 nets (finished without an antenna round, for the ECO; run a32: 324); 41 after the ECO's two rounds. B: 374 | a33 timing part; a33-eco1; b06 timing part |
 | DRC (kit's deck) | clean | clean, 236 rules | a32 sign-off run |
 | LVS | clean | clean | a32 sign-off run |
-| Slew and capacitance, slow corner | none | 2,251 slew pins, 63 capacitance pins | a32 sign-off run |
+| Slew and capacitance, slow corner | none | A: 2,546 slew pins, 10 capacitance pins (run a32: 2,251 and 63). B: 2,483 and 75 | a33 timing part; a32 sign-off run; b06 timing part |
 | IR drop, power | 3% | 0.053%, 172.6 mW at typical on the workload | a32 sign-off run |
 | `rtl` | pass | pass (555 of 27,427 compare points rest on 20,000 random cycles, as sign-off notes) | a32 sign-off run |
 
-The layout pictures are `doc/routed_a32.png` (revision A, run a32, current
-netlist), `doc/routed_a29.png` (run a29), `doc/routed_a27f.png` (run a27f),
+The layout pictures are `doc/routed_a33.png` (revision A, run a33, current
+netlist), `doc/routed_a32.png` (run a32), `doc/routed_a29.png` (run a29), `doc/routed_a27f.png` (run a27f),
 `doc/placed_density.png` (revision A, run a26) and
 `doc/placed_density_revb.png` (revision B, run b02). The congestion maps and
 pictures of the first floorplan are `doc/a15_congestion.svg` and
