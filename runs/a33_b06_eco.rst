@@ -260,6 +260,12 @@ What follows
   before the ECO, whose repair reached -0.144 to -0.341 ns in its own
   estimates; the equalizer's ``mean`` to ``table_slope`` paths also lose
   0.67 ns to the skew between the tree's two halves.
+- The far clock leaf comes from the clock-tree stage: in run a33's
+  ``cts/cts.odb`` ``clkbuf_leaf_479_core_clk_pin`` already stands at x
+  1,156 um with its seven registers at x 1,460 to 1,883 um, so the stage's
+  own step that moves branch drivers to their loads does not reach leaf
+  drivers. Mending it there, before the tree is balanced, keeps the ECO
+  clear of clock edits.
 - Antenna: two rounds after the ECO's route left 41 nets in revision A,
   mostly where diodes could not be legalized next to their pins.
 - Revision B: its tree (insertion up to 5.4 ns, branch copies loaded up
