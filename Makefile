@@ -237,7 +237,7 @@ $(ROUTED_SPEF) &: $(ROUTED_DB)
 # the whole netlist again in detail (about two and a half hours on eight threads)
 ECO_ROUNDS ?= 1
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl flow/useful_skew.tcl
 	@mkdir -p $(@D)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		ECO_ROUND=$$round $(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \

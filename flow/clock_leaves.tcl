@@ -132,3 +132,117 @@ proc mend_far_clock_leaves {limit span report {apply 1}} {
     puts "Clock leaf nets with a load beyond $limit um: $mended; copies added beside their drivers: $copies ($report)"
     return $mended
 }
+
+# Second form: the leaf and its delay cells moved back among their loads
+#
+# The copies beside their drivers leave the long wire in place: with placement estimates the worst
+# slew of the 23 pins of the nets beyond 300 um on run a33's routed layout went only from 0.199 to
+# 0.189 ns. The far leaf of run a33, clknet_leaf_479, stands where the clock-tree stage's balancing
+# moved it to find room for its delay cell (clkdly_1163, a clkbuf_2), 317 to 756 um west of its
+# loads, in the row channel between u_mix_bank0 and u_mix_bank3; the branch net above the delay cell
+# (clknet_clone_76, clkbuf_16 at x 1160 um) already runs east past the loads to two other delay cells
+# at x 1905 to 1928 um. Here every core clock leaf net (as above) whose farthest load stands more
+# than `limit` um from its driver has its driver and the chain of delay cells above it moved to the
+# centre of the loads' bounding box, when that centre lies within `reach` um of the bounding box of
+# the branch net above the chain: the branch net then gains a short stub, the weak delay cell keeps
+# its short net to the leaf, and the leaf's wire shrinks to its loads' own spread. A leaf whose branch
+# net does not reach its loads is reported and left. Antenna diodes stay where they are. The moved
+# cells are left PLACED for the caller's legalization.
+proc move_far_clock_leaves {limit reach report {apply 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit_dbu [expr {$limit * $dbu}]
+    set reach_dbu [expr {$reach * $dbu}]
+    set moved 0
+    set lines {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && ![string match ANTENNA_* [[$iterm getInst] getName]]} {
+                lappend loads [list $iterm {*}[leaf_pin_xy $iterm]]
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || ![string match *core_clk* $name]} continue
+        set leaf 0
+        foreach load $loads {
+            set load_name [[[lindex $load 0] getInst] getName]
+            if {!([string match clkbuf_* $load_name] || [string match clkdly_* $load_name])} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} continue
+        lassign [leaf_pin_xy $driver] driver_x driver_y
+        set farthest 0
+        foreach load $loads {
+            set distance [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]
+            set farthest [expr {max($farthest, $distance)}]
+        }
+        if {$farthest <= $limit_dbu} continue
+        set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+        set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+        set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+        set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+        # The chain of delay cells above the leaf, each driving only the next
+        set chain {}
+        set top $inst
+        while 1 {
+            set input_net [[$top findITerm A] getNet]
+            set above ""
+            set fanout 0
+            foreach iterm [$input_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set above [$iterm getInst]
+                } elseif {[$iterm isInputSignal] && ![string match ANTENNA_* [[$iterm getInst] getName]]} {
+                    incr fanout
+                }
+            }
+            if {$above eq "" || $fanout != 1 || ![string match clkdly_* [$above getName]]} break
+            lappend chain $above
+            set top $above
+        }
+        # The branch net above the chain, and the distance of the loads' centre from its pins' box
+        set branch [[$top findITerm A] getNet]
+        set bxs {}
+        set bys {}
+        foreach iterm [$branch getITerms] {
+            if {[$iterm getInst] eq $top} continue
+            lassign [leaf_pin_xy $iterm] px py
+            lappend bxs $px
+            lappend bys $py
+        }
+        set bxs [lsort -integer $bxs]
+        set bys [lsort -integer $bys]
+        set outside [expr {max(0, [lindex $bxs 0] - $x, $x - [lindex $bxs end]) + max(0, [lindex $bys 0] - $y, $y - [lindex $bys end])}]
+        set line [format "%-34s %2d loads, farthest %6.1f um from the driver; centre (%.1f, %.1f) %5.1f um outside %s's box; %d delay cells above"             [$net getName] [llength $loads] [expr {$farthest / double($dbu)}] [expr {$x / double($dbu)}]             [expr {$y / double($dbu)}] [expr {$outside / double($dbu)}] [$branch getName] [llength $chain]]
+        if {$outside > $reach_dbu} {
+            lappend lines "$line: left"
+            continue
+        }
+        lappend lines "$line: moved"
+        if {!$apply} continue
+        set offset 0
+        foreach cell [concat [list $inst] $chain] {
+            set master [$cell getMaster]
+            $cell setPlacementStatus PLACED
+            $cell setLocation [expr {$x - [$master getWidth] / 2 - $offset}] [expr {$y - [$master getHeight] / 2}]
+            set offset [expr {$offset + [$master getWidth]}]
+        }
+        incr moved
+    }
+    set handle [open $report w]
+    puts $handle "Core clock leaf nets with a load farther than $limit um from their driver: [llength $lines]; moved: $moved"
+    foreach line $lines {
+        puts $handle $line
+    }
+    close $handle
+    puts "Clock leaf nets with a load beyond $limit um: [llength $lines]; moved among their loads: $moved ($report)"
+    return $moved
+}

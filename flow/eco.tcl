@@ -125,17 +125,30 @@ if {[env_or CAPTURE_LIMIT ""] ne ""} {
     move_capture_registers [env_or CAPTURE_LIMIT ""] $::region_halo $reports/capture.rpt
 }
 
-# Trial, off by default: split the clock leaf nets whose loads stand farther than ECO_CLOCK_LEAF_LIMIT
-# um from their driver (flow/clock_leaves.tcl). On run a33's routed layout one such net, 756 um from its
+# Clock leaf nets whose loads stand farther than ECO_CLOCK_LEAF_LIMIT um from their driver (0, the
+# default, leaves them; flow/clock_leaves.tcl). On run a33's routed layout one such net, 756 um from its
 # clkbuf_16 to its farthest register, missed sign-off's clock-pin slew at the typical corner (227 ps,
-# at most 150), which the ECO's repair does not touch. The step's first version, which placed the
-# copies among their loads, broke the tree in run a33-eco1 (skew 2.501 ns, hold -1.124 ns at the slow
-# corner); the present version, with the copies beside their drivers, has been judged only with
-# placement estimates (worst slew of the 23 pins 0.199 ns before and 0.189 ns after), not on a routed
-# layout, so it stays off (0) until a run shows that it mends the slew without moving the skew.
+# at most 150), which the ECO's repair does not touch. ECO_CLOCK_LEAF_FORM=move (the default) moves the
+# leaf and its delay cells back among their loads where the branch net above already reaches them;
+# ECO_CLOCK_LEAF_FORM=copy splits the loads among copies of the driver placed beside it. The copy
+# form's first version, which placed the copies among their loads, broke the tree in run a33-eco1
+# (skew 2.501 ns, hold -1.124 ns at the slow corner); with placement estimates its present version
+# moved the worst slew of the 23 pins beyond 300 um only from 0.199 to 0.189 ns.
 if {[env_or ECO_CLOCK_LEAF_LIMIT 0] > 0} {
     source flow/clock_leaves.tcl
-    mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 0] 300 $reports/clock_leaves.rpt
+    if {[env_or ECO_CLOCK_LEAF_FORM move] eq "copy"} {
+        mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 0] 300 $reports/clock_leaves.rpt
+    } else {
+        move_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 0] 100 $reports/clock_leaves.rpt
+    }
+}
+
+# Useful skew (ECO_USEFUL_SKEW=1; 0, the default, leaves the tree): the early leaves that capture
+# failing setup paths get slower delay cells, within the latest leaf's arrival and with the launch
+# side's setup and the capture side's hold kept (flow/useful_skew.tcl), before the repair
+if {[env_or ECO_USEFUL_SKEW 0]} {
+    source flow/useful_skew.tcl
+    delay_capture_leaves $reports/useful_skew.rpt
 }
 
 global_route -start_incremental
