@@ -92,6 +92,54 @@ proc insert_diodes {report {iterations 1} {legalize_all 0}} {
         }
         puts "Dropped [llength $overlapping] diodes that overlap a cell"
     }
+    # Drop diodes that break a padded cell's padding (one site beside conb_1 and on the left of
+    # and2_0): in run a33-eco3 the first antenna round's final check failed with DPL-0011 on _099225_
+    # and ended the ECO. The check's listing names the padded cell; the diodes on its row within one
+    # site of it go.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        tee -variable listing -quiet {catch {check_placement -verbose}}
+        if {![regexp {Padding check failed} $listing]} break
+        set padded {}
+        set in_padding 0
+        foreach line [split $listing \n] {
+            if {[regexp {Padding check failed} $line]} {
+                set in_padding 1
+                continue
+            }
+            if {$in_padding && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+                lappend padded $name
+            } elseif {$in_padding} {
+                set in_padding 0
+            }
+        }
+        set dropped 0
+        foreach name $padded {
+            set cell [$block findInst $name]
+            if {$cell eq "NULL"} continue
+            if {[string match ANTENNA_* $name]} {
+                foreach iterm [$cell getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $cell
+                incr dropped
+                continue
+            }
+            set box [$cell getBBox]
+            foreach inst [$block getInsts] {
+                if {![string match ANTENNA_* [$inst getName]]} continue
+                set diode [$inst getBBox]
+                if {[$diode yMin] == [$box yMin] && [$diode xMax] > [$box xMin] - $site && [$diode xMin] < [$box xMax] + $site} {
+                    foreach iterm [$inst getITerms] {
+                        $iterm disconnect
+                    }
+                    odb::dbInst_destroy $inst
+                    incr dropped
+                }
+            }
+        }
+        puts "Dropped $dropped diodes beside [llength $padded] cells whose padding they broke"
+        if {!$dropped} break
+    }
     if {$legalize_all && [catch {check_placement}]} {
         puts "Cells other than diodes still overlap: legalizing again"
         detailed_placement -max_displacement {1500 400}

@@ -15,6 +15,12 @@ if {$eco_round == 1} {
 } else {
     set eco_input $eco_dir/round[expr {$eco_round - 1}].odb
 }
+# ECO_RESUME=detailed starts the round again from its whole detailed route (roundN_detailed.odb),
+# at its antenna rounds, after a stop in them: run a33-eco3's first antenna round ended with DPL-0011
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "detailed"}]
+if {$resume} {
+    set eco_input ${eco_stem}_detailed.odb
+}
 read_db $eco_input
 set stage_corners {slow fast}
 source flow/common.tcl
@@ -45,6 +51,7 @@ source flow/antenna.tcl
 file mkdir $reports
 set block [ord::get_db_block]
 
+if {!$resume} {
 # Read sign-off's parasitics of each corner, else the routing stage's extraction, else estimate them
 # Sign-off's files come from its parasitics check on the routed database (make's routed-parasitics
 # step, folder signoff_routed) and count only when they are newer than that database. On run a32's
@@ -262,6 +269,7 @@ if {$reroute eq "all"} {
         write_guides $eco_stem.guide
     }
 }
+}
 # Bound the router's repair iterations when ROUTE_ITERATIONS is set, and write a marker report every
 # second iteration, as the routing stage does
 set iteration_args {}
@@ -270,10 +278,12 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 }
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
-detailed_route {*}$iteration_args \
-    -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
-# Keep the whole route before the antenna rounds, so that a stop in them loses no routing
-write_db ${eco_stem}_detailed.odb
+if {!$resume} {
+    detailed_route {*}$iteration_args \
+        -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
+    # Keep the whole route before the antenna rounds, so that a stop in them loses no routing
+    write_db ${eco_stem}_detailed.odb
+}
 
 # Repair antennas on the new routes, and route again, twice at most
 for {set round 1} {$round <= 2} {incr round} {
