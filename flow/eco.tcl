@@ -285,8 +285,12 @@ if {!$resume} {
     write_db ${eco_stem}_detailed.odb
 }
 
-# Repair antennas on the new routes, and route again, twice at most
-for {set round 1} {$round <= 2} {incr round} {
+# Repair antennas on the new routes, and route again, ECO_ANTENNA_ROUNDS times at most (2)
+# Resumed in a session of its own (ECO_RESUME=detailed), run a33-eco3's first antenna round stopped
+# twice with DRT-1231 on pins without access (a clock gate's CLK, a register's RESET_B with no diode
+# within 3 um) and then stood at 6,502 violations from its 9th to its 64th iteration; with
+# ECO_ANTENNA_ROUNDS=0 the resumed round finishes the whole detailed route as it is.
+for {set round 1} {$round <= [env_or ECO_ANTENNA_ROUNDS 2]} {incr round} {
     set violations [check_antennas]
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
@@ -329,5 +333,6 @@ puts "After the ECO, extracted"
 report_corners $reports/after.rpt
 
 # Report the port registers' clock arrivals against the mean, which sign-off holds within 0.5 ns
+source flow/port_clocks.tcl
 report_port_clocks core_clk $stage_corners 0.4 $reports/port_clocks.rpt
 report_design_area
