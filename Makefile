@@ -190,20 +190,29 @@ export ROUTE_ITERATIONS
 # ROUTE_THREADS and ANTENNA_ROUNDS are the ones those runs used: both leave the antennas to the ECO
 # (run b06's finishing round stopped with DRT-1231), and revision B routes on seven threads so that
 # its route can run beside revision A's.
+# Revision A's ECO takes the clock steps of run a33-eco3, its release layout: the useful-skew step
+# (ECO_USEFUL_SKEW) and the far clock leaf moved among its loads (ECO_CLOCK_LEAF_LIMIT, um), which
+# together took sign-off's failing endpoints from 54 to 18 against run a33-eco2 and mended the
+# clock-pin slew; revision B's ECO has not been judged with them and leaves them off.
 ifeq ($(REVISION),B)
 SPOT_WINDOWS ?= 1880 460 1990 620 1880 960 1990 1210 700 940 910 1120
 ROUTE_THREADS ?= 7
 ANTENNA_ROUNDS ?= 0
 PLACE_CAPTURE_LIMIT ?=
+ECO_USEFUL_SKEW ?= 0
+ECO_CLOCK_LEAF_LIMIT ?= 0
 else
 SPOT_WINDOWS ?= 1880 480 1990 590 720 960 910 1140 680 560 820 720
 ROUTE_THREADS ?= 8
 ANTENNA_ROUNDS ?= 0
 PLACE_CAPTURE_LIMIT ?= 150
+ECO_USEFUL_SKEW ?= 1
+ECO_CLOCK_LEAF_LIMIT ?= 700
 endif
 SPOT_DENSITY ?= 35
 CTS_SPOT_RESERVE ?= 0.4
 export SPOT_WINDOWS SPOT_DENSITY CTS_SPOT_RESERVE ROUTE_THREADS ANTENNA_ROUNDS PLACE_CAPTURE_LIMIT
+export ECO_USEFUL_SKEW ECO_CLOCK_LEAF_LIMIT
 
 DETAILED_DB := $(BUILD_DIR)/route/detailed.odb
 

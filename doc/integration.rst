@@ -571,6 +571,44 @@ not been correlated with the foundry's slow and fast corners, so treat the
 slow and fast parasitics as the same bounds that sign-off uses, not as
 corner-accurate extractions.
 
+Release 1.0
+-----------
+
+Release 1.0 is **not signed off**. Its views are built from these layouts,
+which are the best of the project's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Rebuild
+     - Open at sign-off
+   * - A
+     - Run a33-eco3: the ECO layout of run a33, with the useful-skew step
+       and the far clock leaf moved, finished without antenna rounds
+     - ``make eco handoff REVISION=A`` (the ECO's clock steps are revision
+       A's defaults; ``ECO_RESUME=detailed ECO_ANTENNA_ROUNDS=0`` finishes
+       a round from its whole detailed route as the release layout was)
+     - setup -0.847 ns at the slow corner (18 endpoints), 382 antenna nets,
+       1,129 pins over the slew limit and 16 over their capacitance limit
+       at the slow corner
+   * - B
+     - Run b06's routed layout, finished without an antenna round, no ECO
+     - ``make handoff REVISION=B LAYOUT=route``
+     - setup -2.157 ns and hold -0.085 ns at the slow corner, 374 antenna
+       nets, 2,483 slew and 75 capacitance pins at the slow corner, port
+       registers up to 0.629 ns from the mean clock arrival, clock-pin slew
+       385.5 ps on 14 pins
+
+Both pass DRC with the kit's deck and LVS, and their 274 signal pins are
+identical. Clock to ``mix_out_data[1]`` at the smallest load of its
+timing model is 4.96, 2.74 and 1.80 ns in revision A and 5.98, 3.30 and
+2.13 ns in revision B at the slow, typical and fast corners: revision B's
+clock tree is longer, and its outputs leave about 1 ns later at the slow
+corner, so each revision's timing models go with its own SDC. The run record "Runs a33-eco2,
+a33-eco3 and b06 for release 1.0" gives the sign-off lines.
+
 Estimates
 ---------
 

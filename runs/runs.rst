@@ -671,3 +671,33 @@ defines it.
      -
      - 59,716
      - "Runs a33, a33-eco1 and b06-eco1: revision A routed with its capture registers at their SRAMs, and the first ECOs routed to the end"
+   * - a33-eco2
+     - ECO round 1 on run a33's routed layout with sign-off's parasitics, without a clock step; whole global route (overflow 36) and whole detailed route with no violation after 12 iterations; two antenna rounds (399, then 42 nets) left 27; whole sign-off run: OPEN on antenna, slack, clocks (clock-pin slew 211.99 ps on 7 pins), electrical and record, 25 checks passing
+     - -1.126 (sign-off, slow, 54 endpoints; -0.888 in the ECO's extraction, -0.144 in the repair's own estimate)
+     - -11.9
+     - passes (sign-off, 0.074)
+     - 36 (whole route of the repaired netlist)
+     - 0 router violations; DRC and LVS clean
+     - 44.6% (target check; skew 0.323 ns)
+     - 59,707 (sign-off's count)
+     - "Runs a33-eco2, a33-eco3 and b06 for release 1.0: the ECO on revision A with and without useful skew, and revision B's whole sign-off run"
+   * - a33-eco3
+     - release layout of revision A: ECO round 1 as a33-eco2 with the useful-skew step (49 delay cells on 67 leaves) and the far clock leaf moved among its loads; whole global route (overflow 31) and whole detailed route with no violation after 14 iterations; finished without antenna rounds after the first stopped (DPL-0011, then DRT-1231 and 6,502 violations when resumed); whole sign-off run: 25 checks pass, clock check passing every item, antenna (382 nets), slack, electrical and record open
+     - -0.847 (sign-off, slow, 18 endpoints; -0.643 in the ECO's extraction, -0.087 in the repair's own estimate)
+     - -4.24
+     - passes (sign-off, 0.057)
+     - 31 (whole route of the repaired netlist)
+     - 0 router violations; DRC and LVS clean
+     - 44.3% (target check; skew 0.608 ns)
+     - 59,707 (sign-off's count)
+     - "Runs a33-eco2, a33-eco3 and b06 for release 1.0: the ECO on revision A with and without useful skew, and revision B's whole sign-off run"
+   * - b06 (release)
+     - release layout of revision B: whole sign-off run of run b06's routed layout; 25 checks pass (DRC, LVS, rtl and gate-level simulation among them); antenna (374 nets), slack, clocks, electrical and record fail; hand-off views built, Liberty check passing at three corners
+     - -2.157 (sign-off, slow, 305 endpoints)
+     - -99.9
+     - -0.085 (sign-off, slow)
+     - 216 (first route)
+     - 0 router violations; DRC and LVS clean
+     - 52.1% (target check; skew 1.147 ns)
+     - 59,707 (sign-off's count)
+     - "Runs a33-eco2, a33-eco3 and b06 for release 1.0: the ECO on revision A with and without useful skew, and revision B's whole sign-off run"
