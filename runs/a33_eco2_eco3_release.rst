@@ -375,3 +375,14 @@ two release layouts' DEFs::
 
    Comparing the south, west and east pins of .../build_a33e3/rev_a/eco/narrows_ame.def and .../build_b06/rev_b/route/narrows_ame.def
    Pin comparison passed: 274 pins identical in name, layer and rectangle
+
+Whole sign-off runs with the release commit's configuration
+-----------------------------------------------------------
+
+Both release layouts were run again as a whole with commit 971053d's
+configuration and pending rows (revision A's unused clocks row removed,
+revision B's rows added), with ``-j 6`` and ``-j 4`` side by side, in about
+43 and 46 minutes; every figure is as above::
+
+   SIGNOFF OPEN narrows_ame (not signed off): 26 passed; open: antenna, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN narrows_ame_revb (not signed off): 25 passed; open: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults

@@ -15,10 +15,11 @@ and pins.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0". **It is not
-signed off**: `signoff` passes 25 of its checks on each revision and
-leaves antenna, slack, electrical and record open on revision A and
-fails antenna, slack, clocks, electrical and record on revision B. Setup,
+Release 1.0 is commit 971053d, whose message begins "Release 1.0". **It is not
+signed off**: with this configuration and its pending rows `signoff` ends
+`SIGNOFF OPEN` on both revisions, with 26 checks passing and antenna,
+slack, electrical and record open on revision A, and 25 passing and
+antenna, slack, clocks, electrical and record open on revision B. Setup,
 antennas, slew and the clock tree have each had three or more attempts
 of their own (runs a29 to a33-eco3 and b04 to b06-eco1, records in
 `runs/`), and the record miss follows from the others, since its file is
@@ -28,8 +29,8 @@ below with its figure and cause.
 
 | Revision | Release layout | Built by | Whole sign-off run |
 |---|---|---|---|
-| A | run a33-eco3: `make eco` on run a33's routed database with useful skew and the far clock leaf moved, finished without antenna rounds | flow of 8f1d989 (8dcc8e4 for the round, 34011c2 and 8f1d989 for its finish), netlist of d0937b5 | 25 passed; open: antenna, slack, electrical, record (the clock check's one failure was its pending row, removed since) |
-| B | run b06: routed database, finished without an antenna round; no ECO (its one round made setup worse and did not end) | flow of 64393d5, netlist of d0937b5 | 25 passed; failed: antenna, slack, clocks, electrical, record |
+| A | run a33-eco3: `make eco` on run a33's routed database with useful skew and the far clock leaf moved, finished without antenna rounds | flow of 8f1d989 (8dcc8e4 for the round, 34011c2 and 8f1d989 for its finish), netlist of d0937b5 | `SIGNOFF OPEN`: 26 passed; open: antenna, slack, electrical, record (run with commit 971053d's configuration; the run with 8dcc8e4's failed the clock check only on its unused pending row) |
+| B | run b06: routed database, finished without an antenna round; no ECO (its one round made setup worse and did not end) | flow of 64393d5, netlist of d0937b5 | `SIGNOFF OPEN`: 25 passed; open: antenna, slack, clocks, electrical, record (run with 971053d's configuration; with 8dcc8e4's, before revision B's pending rows, `SIGNOFF FAIL` on the same checks) |
 
 Both whole runs pass DRC with the kit's deck, LVS, `rtl`, gate-level
 simulation, the bench, coverage, mutants, equivalence, routing,
@@ -53,7 +54,8 @@ ECO_ANTENNA_ROUNDS=0`.
 ## Targets and results
 
 "A" is run a33-eco3's layout and "B" run b06's routed layout, each with
-its whole sign-off run (configuration of 8dcc8e4)
+its whole sign-off run (configuration of 8dcc8e4; the runs with 971053d's
+configuration give the same figures)
 and the target check (`scripts/check_targets.tcl`). Bench figures are the
 same on both, as the netlist is.
 
