@@ -141,7 +141,8 @@ if {[env_or CAPTURE_LIMIT ""] ne ""} {
 # form's first version, which placed the copies among their loads, broke the tree in run a33-eco1
 # (skew 2.501 ns, hold -1.124 ns at the slow corner); with placement estimates its present version
 # moved the worst slew of the 23 pins beyond 300 um only from 0.199 to 0.189 ns.
-if {[env_or ECO_CLOCK_LEAF_LIMIT 0] > 0} {
+# The clock steps run in the first round only: later rounds keep the tree that the first one built
+if {$eco_round == 1 && [env_or ECO_CLOCK_LEAF_LIMIT 0] > 0} {
     source flow/clock_leaves.tcl
     if {[env_or ECO_CLOCK_LEAF_FORM move] eq "copy"} {
         mend_far_clock_leaves [env_or ECO_CLOCK_LEAF_LIMIT 0] 300 $reports/clock_leaves.rpt
@@ -153,7 +154,7 @@ if {[env_or ECO_CLOCK_LEAF_LIMIT 0] > 0} {
 # Useful skew (ECO_USEFUL_SKEW=1; 0, the default, leaves the tree): the early leaves that capture
 # failing setup paths get slower delay cells, within the latest leaf's arrival and with the launch
 # side's setup and the capture side's hold kept (flow/useful_skew.tcl), before the repair
-if {[env_or ECO_USEFUL_SKEW 0]} {
+if {$eco_round == 1 && [env_or ECO_USEFUL_SKEW 0]} {
     source flow/useful_skew.tcl
     delay_capture_leaves $reports/useful_skew.rpt
 }
@@ -169,9 +170,13 @@ advance_late_port_registers core_clk slow 0.35
 move_registers_off_branches 100
 
 # Repair slew and capacitance, then setup within 1,000 moves, then hold with 50 ps to spare in both modes at every corner
+# ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, 0 by default) and ECO_SETUP_MARGIN (ns, 0) leave room
+# for the nets that the repair changes, which it sizes on estimates from the placement (EST-0027): after
+# run a33-eco3's round, sign-off read 1,129 pins over the slew limit at the slow corner and setup
+# -0.847 ns where the repair had seen -0.087 ns.
 set start [clock seconds]
-repair_design
-repair_timing -setup -max_iterations 1000 -verbose
+repair_design -slew_margin [env_or ECO_SLEW_MARGIN 0] -cap_margin [env_or ECO_CAP_MARGIN 0]
+repair_timing -setup -max_iterations 1000 -setup_margin [env_or ECO_SETUP_MARGIN 0] -verbose
 source flow/hold.tcl
 if {[file exists [dict get $spef_files slow]]} {
     repair_hold_in_both_modes -out $eco_dir/hold_round$eco_round -spef $spef_files
@@ -224,7 +229,7 @@ dict for {name entry} $cells_after {
         }
     }
 }
-# ECO_REROUTE=all (the default) removes every signal net's wires and keeps the global routes as the
+# ECO_REROUTE=all (the first round's default) removes every signal net's wires and keeps the global routes as the
 # detailed router's guides, so that the routing is a whole detailed route of the repaired netlist;
 # ECO_REROUTE=changed removes only those of the changed nets. On run a27f's layout the changed nets
 # alone (2,195 nets, 1,774 with wires) began at 45,195 router violations and stood at 6,001 after nine
@@ -234,7 +239,9 @@ dict for {name entry} $cells_after {
 # no violation.
 # The other nets' wires go only after the incremental global routing, which routes every net whose
 # wires are gone again one by one: with all of them gone it had not ended after 25 minutes.
-set reroute [env_or ECO_REROUTE all]
+# A later round (ECO_ROUND above 1) routes only the changed nets by default: its repair is small, and
+# the unchanged nets keep the routes that sign-off's parasitics, which the repair read, were taken from.
+set reroute [env_or ECO_REROUTE [expr {$eco_round == 1 ? "all" : "changed"}]]
 proc remove_wires {block names} {
     set removed 0
     foreach name $names {
