@@ -198,10 +198,15 @@ proc settle_placement {} {
 # ended the stage. Here such a stop drops the diodes within 3 um of that cell, destroys the wires of the
 # cell's nets and of those diodes' nets, and routes again, three times at most; the dropped diodes'
 # nets stay in the antenna report after routing. Any other error stops the stage as before.
+# The ECO's detailed route of a later round, which starts from a routed database read in a session of
+# its own, stops the same way on untouched nets: runs a35 and a36 stopped on the CLK pin of the clock
+# gate u_slot_gate.u_gate_192, the pin that also stopped run a33-eco3's resumed antenna round. The ECO
+# therefore routes through this procedure too, with ROUTE_ACCESS_TRIES (6) tries.
 proc detailed_route_after_diodes {args} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    for {set try 1} {$try <= 3} {incr try} {
+    set tries [env_or ROUTE_ACCESS_TRIES 6]
+    for {set try 1} {$try <= $tries} {incr try} {
         if {![catch {tee -variable listing [list detailed_route {*}$args]} message]} {
             return
         }
@@ -249,5 +254,5 @@ proc detailed_route_after_diodes {args} {
         puts "Detailed routing stopped with DRT-1231 on $name/$pin (try $try): dropped $dropped diodes\
             within 3 um of it and destroyed the wires of $destroyed nets; routing again"
     }
-    error "DRT-1231 still stops detailed routing after three tries"
+    error "DRT-1231 still stops detailed routing after $tries tries"
 }

@@ -286,7 +286,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
 if {!$resume} {
-    detailed_route {*}$iteration_args \
+    detailed_route_after_diodes {*}$iteration_args \
         -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
     # Keep the whole route before the antenna rounds, so that a stop in them loses no routing
     write_db ${eco_stem}_detailed.odb
