@@ -228,6 +228,8 @@ proc detailed_route_after_diodes {args} {
                 dict set nets [[$iterm getNet] getName] 1
             }
         }
+        # ::route_keep_diodes (set by the ECO) keeps the diodes and destroys only their nets' wires: in
+        # run a36 the next repair_antennas crashed in setDiodeLoc (signal 11) after two were dropped here
         set dropped 0
         foreach other [$block getInsts] {
             if {![string match ANTENNA_* [$other getName]]} continue
@@ -238,6 +240,7 @@ proc detailed_route_after_diodes {args} {
             if {$diode_net ne "NULL"} {
                 dict set nets [$diode_net getName] 1
             }
+            if {[info exists ::route_keep_diodes] && $::route_keep_diodes} continue
             foreach iterm [$other getITerms] {
                 $iterm disconnect
             }
@@ -255,4 +258,50 @@ proc detailed_route_after_diodes {args} {
             within 3 um of it and destroyed the wires of $destroyed nets; routing again"
     }
     error "DRT-1231 still stops detailed routing after $tries tries"
+}
+
+# Route in detail on a routed database whose changed nets alone lost their wires, in passes: after each
+# pass but the last (each bounded to ROUTE_PASS_ITERATIONS iterations, 6), the nets named in the
+# router's remaining violations lose their wires too, and the next pass routes them again. In run a36
+# one pass over 715 changed nets stalled at 2,118 violations from its 10th to its 64th iteration,
+# 1,842 of them met1 shorts between a changed net and an unchanged net's wire, which the router keeps
+# as it is. The report is the -output_drc file of the arguments; power nets are never unrouted.
+proc detailed_route_in_passes {passes report args} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set bound {}
+        if {$pass < $passes} {
+            set bound [list -droute_end_iter [env_or ROUTE_PASS_ITERATIONS 6]]
+        }
+        file delete -force $report
+        detailed_route_after_diodes {*}$args {*}$bound -output_drc $report
+        set text ""
+        if {[file exists $report]} {
+            set handle [open $report]
+            set text [read $handle]
+            close $handle
+        }
+        set violations [regexp -all -line {^\s*violation type:} $text]
+        puts "Detailed route pass $pass of $passes ended with $violations violations"
+        if {!$violations || $pass == $passes} {
+            return $violations
+        }
+        set names {}
+        foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set names $name 1
+            }
+        }
+        set destroyed 0
+        foreach name [dict keys $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "Destroyed the wires of $destroyed of the [dict size $names] nets in those violations; routing again"
+    }
 }

@@ -285,9 +285,14 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 }
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
+# A round that routes only its changed nets routes in passes (ECO_ROUTE_PASSES, 4), each after the
+# nets of the pass before's violations lost their wires (flow/antenna.tcl); a whole route takes one.
+# Diodes stay where they are when a pin has no access point (see detailed_route_after_diodes).
+set ::route_keep_diodes 1
+set route_passes [env_or ECO_ROUTE_PASSES [expr {[info exists reroute] && $reroute eq "changed" ? 4 : 1}]]
 if {!$resume} {
-    detailed_route_after_diodes {*}$iteration_args \
-        -output_drc $reports/drc.rpt -drc_report_iter_step 2 -verbose 1
+    detailed_route_in_passes $route_passes $reports/drc.rpt {*}$iteration_args \
+        -drc_report_iter_step 2 -verbose 1
     # Keep the whole route before the antenna rounds, so that a stop in them loses no routing
     write_db ${eco_stem}_detailed.odb
 }
@@ -302,8 +307,7 @@ for {set round 1} {$round <= [env_or ECO_ANTENNA_ROUNDS 2]} {incr round} {
     if {!$violations} break
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     insert_diodes $reports/diodes_round$round.json
-    detailed_route_after_diodes {*}$iteration_args \
-        -output_drc $reports/drc.rpt -verbose 1
+    detailed_route_in_passes $route_passes $reports/drc.rpt {*}$iteration_args -verbose 1
 }
 set_thread_count 4
 puts [format "ECO routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
