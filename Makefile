@@ -241,15 +241,53 @@ $(ROUTED_SPEF) &: $(ROUTED_DB)
 		test -s $$spef && test $$spef -nt $(ROUTED_DB) || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
 	done
 
-# ECO_ROUNDS rounds, each repairing with the parasitics that the round before extracted; the last
-# round's database, DEF, netlists and SPEF become the ECO's; one round by default, since each routes
-# the whole netlist again in detail (about two and a half hours on eight threads)
+# ECO_ROUNDS rounds, each repairing with sign-off's parasitics of the layout before it: the routed
+# layout's for the first round, and for each later round those of the round before, from a sign-off
+# run of the parasitics check alone on that round's database (folder signoff_roundN). The last round's
+# database, DEF, netlists and SPEF become the ECO's. Each round takes its word of the lists below:
+# ECO_REROUTES (all: a whole global and detailed route of the repaired netlist; changed: only the nets
+# that the round changed), and the repair's margins ECO_SLEW_MARGINS and ECO_CAP_MARGINS (percent) and
+# ECO_SETUP_MARGINS (ns), and ECO_ANTENNA_ROUND_COUNTS, the antenna rounds after its detailed route. The
+# clock steps run in the first round only. Revision A's one round is run a33-eco3's (its antenna round
+# stopped with DRT-1231 after a resume, and the round was finished without one). A second round that
+# routes only its changed nets has not ended clean: runs a36 and a37 (715 changed nets on run
+# a33-eco3's layout) stalled at about 2,160 router violations however many passes unrouted their nets
+# (record "Runs a35 to a37 and b07 to b08").
+ifeq ($(REVISION),B)
 ECO_ROUNDS ?= 1
+ECO_REROUTES ?= all
+ECO_ANTENNA_ROUND_COUNTS ?= 2
+ECO_SLEW_MARGINS ?= 0
+ECO_CAP_MARGINS ?= 0
+ECO_SETUP_MARGINS ?= 0
+else
+ECO_ROUNDS ?= 1
+ECO_REROUTES ?= all changed
+ECO_ANTENNA_ROUND_COUNTS ?= 0 2
+ECO_SLEW_MARGINS ?= 0 0
+ECO_CAP_MARGINS ?= 0 0
+ECO_SETUP_MARGINS ?= 0 0.05
+endif
 
 $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl flow/useful_skew.tcl
 	@mkdir -p $(@D)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		ECO_ROUND=$$round $(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \
+		parasitics=$(ROUTED_PARASITICS_DIR)/parasitics; \
+		if [ $$round -gt 1 ]; then \
+			previous=$$((round - 1)); \
+			$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D layout=eco/round$$previous --only parasitics --out $(BUILD_DIR)/signoff_round$$previous; \
+			parasitics=$(BUILD_DIR)/signoff_round$$previous/parasitics; \
+			for corner in ss_100C_1v60 ff_n40C_1v95; do \
+				test -s $$parasitics/$$corner.spef && test $$parasitics/$$corner.spef -nt $(BUILD_DIR)/eco/round$$previous.odb || { echo "no sign-off parasitics in $$parasitics"; exit 1; }; \
+			done; \
+		fi; \
+		ECO_ROUND=$$round ECO_PARASITICS=$$parasitics \
+		ECO_REROUTE=$$(echo $(ECO_REROUTES) | cut -d' ' -f$$round) \
+		ECO_SLEW_MARGIN=$$(echo $(ECO_SLEW_MARGINS) | cut -d' ' -f$$round) \
+		ECO_CAP_MARGIN=$$(echo $(ECO_CAP_MARGINS) | cut -d' ' -f$$round) \
+		ECO_SETUP_MARGIN=$$(echo $(ECO_SETUP_MARGINS) | cut -d' ' -f$$round) \
+		ECO_ANTENNA_ROUNDS=$$(echo $(ECO_ANTENNA_ROUND_COUNTS) | cut -d' ' -f$$round) \
+		$(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \
 	done
 	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).def $(ECO_DEF)
 	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).v $(BUILD_DIR)/eco/$(DESIGN).v
@@ -260,7 +298,12 @@ $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl
 # Layout that the GDS, the hand-off views and sign-off are made from: eco (the default, the ECO's
 # layout) or route (the routed database before the ECO); a stamp of the setting makes both again
 # when it changes
-LAYOUT ?= eco
+# Revision B's release layout is its routed database: its one ECO round (run b06-eco1) read setup
+# -3.273 ns against -2.157 ns before it, and its later rounds did not end (record "Runs a35 to a37 and
+# b07 to b08")
+LAYOUT_A ?= eco
+LAYOUT_B ?= route
+LAYOUT ?= $(if $(filter B,$(REVISION)),$(LAYOUT_B),$(LAYOUT_A))
 LAYOUT_DB := $(if $(filter eco,$(LAYOUT)),$(ECO_DB),$(ROUTED_DB))
 LAYOUT_DEF := $(if $(filter eco,$(LAYOUT)),$(ECO_DEF),$(ROUTED_DEF))
 LAYOUT_STAMP := $(BUILD_DIR)/layout-$(LAYOUT).stamp
@@ -400,8 +443,10 @@ signoff-revision: $(GDS) $(LAYOUT_DB)
 	exit $$status
 
 # South, west and east pins of both revisions' layouts: name, layer and rectangle must be equal
-LAYOUT_DEF_A := build/rev_a/$(patsubst build/$(REVISION_NAME)/%,%,$(LAYOUT_DEF))
-LAYOUT_DEF_B := build/rev_b/$(patsubst build/$(REVISION_NAME)/%,%,$(LAYOUT_DEF))
+# (each revision's own layout, LAYOUT_A and LAYOUT_B, unless LAYOUT is given for both)
+layout_of = $(if $(filter command line,$(origin LAYOUT)),$(LAYOUT),$(LAYOUT_$(1)))
+LAYOUT_DEF_A := build/rev_a/$(if $(filter eco,$(call layout_of,A)),eco,route)/$(DESIGN).def
+LAYOUT_DEF_B := build/rev_b/$(if $(filter eco,$(call layout_of,B)),eco,route)/$(DESIGN).def
 
 compare-pins:
 	$(MAKE) $(LAYOUT_DEF_A) REVISION=A

@@ -239,7 +239,7 @@ shared.
 | `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
 | `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
 | `make route-global`, `make route` | Port-clock edits, global routing with repair on the global routes, antenna diodes, slew and hold repair in both modes at three corners; then detailed routing, one antenna round and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna rounds, `ROUTE_THREADS=N` its threads, `ROUTE_RESUME=repaired` restarts global routing after its repair) |
-| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (1), the first on sign-off's extraction of the routed layout (a sign-off run of the parasitics check alone, into `signoff_routed`) and each later one on the round before's, each repairing clock branches, slew, capacitance, setup and hold and routing the whole netlist again on its global routes (`ECO_REROUTE=changed`: the changed nets only; `CAPTURE_LIMIT`: the capture-register trial; `ECO_USEFUL_SKEW=1` and `ECO_CLOCK_LEAF_LIMIT=700`, revision A's defaults: useful skew and the far clock leaf moved; `ECO_ANTENNA_ROUNDS` (2): antenna rounds; `ECO_RESUME=detailed`: start a round again from its whole detailed route) |
+| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (revision A 2, revision B 1), each on sign-off's extraction of the layout before it (a sign-off run of the parasitics check alone, into `signoff_routed` or `signoff_roundN`), each repairing slew, capacitance, setup and hold; the first also repairs clock branches, and revision A's first runs useful skew and moves the far clock leaf (`ECO_USEFUL_SKEW=1`, `ECO_CLOCK_LEAF_LIMIT=700`). Each round takes its word of `ECO_REROUTES` (`all`: a whole global and detailed route of the repaired netlist; `changed`: the changed nets only, routed in passes that unroute the nets of the last pass's violations), `ECO_SLEW_MARGINS`, `ECO_CAP_MARGINS`, `ECO_SETUP_MARGINS` and `ECO_ANTENNA_ROUND_COUNTS` (`CAPTURE_LIMIT`: the capture-register trial; `ECO_RESUME=detailed`: start a round again from its detailed route) |
 | `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours`, `make check-npc` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, buffer nets across macros, and placement padding for every cell whose npc layer stands under the kit's 0.27 um inside an edge |
 | `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
 | `make formal` | Proof that mutant survivor 93 is equivalent |
