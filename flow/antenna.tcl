@@ -261,17 +261,27 @@ proc detailed_route_after_diodes {args} {
 }
 
 # Route in detail on a routed database whose changed nets alone lost their wires, in passes: after each
-# pass but the last (each bounded to ROUTE_PASS_ITERATIONS iterations, 6), the nets named in the
-# router's remaining violations lose their wires too, and the next pass routes them again. In run a36
-# one pass over 715 changed nets stalled at 2,118 violations from its 10th to its 64th iteration,
-# 1,842 of them met1 shorts between a changed net and an unchanged net's wire, which the router keeps
-# as it is. The report is the -output_drc file of the arguments; power nets are never unrouted.
+# pass but the last, every signal net with a wire within ROUTE_UNROUTE_WINDOW um (2) of one of the
+# router's remaining violations loses its wires (flow/window_nets.py), and the next pass routes them in
+# detail on the global routes that the database keeps for them as guides. The commands are the trial's:
+# an incremental global route around the unrouting, which reroutes none of those nets (their pins
+# are unchanged; on run a36's database it took seconds, and 70,183 of 70,440 signal nets had guides). Pass p is bounded to
+# the p-th number of ROUTE_PASS_ITERATIONS ("6 20"; the last number serves later passes), and the last
+# pass is unbounded. In run a36 one pass over 715 changed nets stalled at 2,118 violations from its
+# 10th to its 64th iteration, 1,842 of them met1 shorts between a changed net and an unchanged net's
+# wire, which the router keeps as it is; unrouting only the nets named in the violations (run a37)
+# ended the next pass at 2,164. With the 7,022 nets within 2 um of a36's violations unrouted and
+# routed again globally, the trial's detailed route reached no violation at its 14th iteration
+# (record "Runs a35 to a37, b07 and b08"). The report is the -output_drc file of the arguments;
+# power nets are never unrouted.
 proc detailed_route_in_passes {passes report args} {
     set block [ord::get_db_block]
+    set bounds [env_or ROUTE_PASS_ITERATIONS {6 20}]
+    set window [env_or ROUTE_UNROUTE_WINDOW 2]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set bound {}
         if {$pass < $passes} {
-            set bound [list -droute_end_iter [env_or ROUTE_PASS_ITERATIONS 6]]
+            set bound [list -droute_end_iter [lindex $bounds [expr {min($pass, [llength $bounds]) - 1}]]]
         }
         file delete -force $report
         detailed_route_after_diodes {*}$args {*}$bound -output_drc $report
@@ -286,22 +296,23 @@ proc detailed_route_in_passes {passes report args} {
         if {!$violations || $pass == $passes} {
             return $violations
         }
-        set names {}
-        foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-                dict set names $name 1
-            }
-        }
+        # The nets near the violations, found on a copy of the database
+        set stem [file rootname $report]_pass$pass
+        write_db $stem.odb
+        puts [exec -ignorestderr openroad -python flow/window_nets.py $stem.odb $report $window $stem.nets]
+        file delete -force $stem.odb
+        set handle [open $stem.nets]
+        set names [split [string trim [read $handle]] \n]
+        close $handle
+        global_route -start_incremental
         set destroyed 0
-        foreach name [dict keys $names] {
+        foreach name $names {
             set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
-        puts "Destroyed the wires of $destroyed of the [dict size $names] nets in those violations; routing again"
+        puts "Destroyed the wires of $destroyed nets within $window um of those violations; routing them again"
+        global_route -end_incremental -allow_congestion
     }
 }

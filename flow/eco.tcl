@@ -285,11 +285,12 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 }
 set_thread_count [env_or ROUTE_THREADS 8]
 set start [clock seconds]
-# A round that routes only its changed nets routes in passes (ECO_ROUTE_PASSES, 4), each after the
-# nets of the pass before's violations lost their wires (flow/antenna.tcl); a whole route takes one.
+# A round that routes only its changed nets routes in passes (ECO_ROUTE_PASSES, 3), each after the
+# nets near the pass before's violations lost their wires and were routed globally again
+# (detailed_route_in_passes in flow/antenna.tcl); a whole route takes one.
 # Diodes stay where they are when a pin has no access point (see detailed_route_after_diodes).
 set ::route_keep_diodes 1
-set route_passes [env_or ECO_ROUTE_PASSES [expr {[info exists reroute] && $reroute eq "changed" ? 4 : 1}]]
+set route_passes [env_or ECO_ROUTE_PASSES [expr {[info exists reroute] && $reroute eq "changed" ? 3 : 1}]]
 if {!$resume} {
     detailed_route_in_passes $route_passes $reports/drc.rpt {*}$iteration_args \
         -drc_report_iter_step 2 -verbose 1
