@@ -272,7 +272,7 @@ proc detailed_route_after_diodes {args} {
 # wire, which the router keeps as it is; unrouting only the nets named in the violations (run a37)
 # ended the next pass at 2,164. With the 7,022 nets within 2 um of a36's violations unrouted and
 # routed again globally, the trial's detailed route reached no violation at its 14th iteration
-# (record "Runs a35 to a37, b07 and b08"). The report is the -output_drc file of the arguments;
+# (record "Runs a35 to a37 and b07 to b08"). The report is the -output_drc file of the arguments;
 # power nets are never unrouted.
 proc detailed_route_in_passes {passes report args} {
     set block [ord::get_db_block]

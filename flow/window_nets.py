@@ -3,7 +3,7 @@
 # Reads a database and the router's -output_drc report, and writes to OUT the names of the signal
 # nets with a wire or via shape that overlaps a violation's box grown by MARGIN um on each side.
 # Called by detailed_route_in_passes (flow/antenna.tcl) between routing passes; the trial on run a36's
-# stalled route is in the record "Runs a35 to a37, b07 and b08".
+# stalled route is in the record "Runs a35 to a37 and b07 to b08".
 import re
 import sys
 

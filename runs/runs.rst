@@ -701,3 +701,63 @@ defines it.
      - 52.1% (target check; skew 1.147 ns)
      - 59,707 (sign-off's count)
      - "Runs a33-eco2, a33-eco3 and b06 for release 1.0: the ECO on revision A with and without useful skew, and revision B's whole sign-off run"
+   * - a35
+     - ECO round 2 on run a33-eco3's layout with sign-off's parasitics, changed nets only, margins 20%, 20% and 0.1 ns; stopped with DRT-1231 at the start of its detailed route
+     - -0.022 (repair's own estimate)
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - a36
+     - as a35 with no margins and 0.05 ns of setup margin (715 changed nets); after two DRT-1231 retries the detailed route stalled at 2,118 violations from its 10th to its 64th iteration; its first antenna round crashed in repair_antennas
+     - +0.003 (repair's own estimate)
+     -
+     -
+     -
+     - 2,118 router violations
+     -
+     -
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - a37
+     - as a36 with the route in passes that unroute the nets named in the last pass's violations: 2,157, then 2,164 violations; stopped by its process id in the third pass
+     - +0.003 (repair's own estimate)
+     -
+     -
+     -
+     - 2,164 router violations
+     -
+     -
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - unrouting trial
+     - on run a36's stalled route: the 7,022 nets within 2 um of a violation unrouted and routed again; no violation after 14 iterations (89.7 minutes on 3 threads); database not kept
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - b07, b08
+     - ECO round 1 on run b06's routed layout with sign-off's parasitics, changed nets only (3,316 nets at no margin), with the clock steps; the detailed route began at 98,797 violations and each attempt was stopped by its process id
+     - -0.422 (repair's own estimate)
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - a33-eco3, b06 (record runs)
+     - whole sign-off runs of both release layouts with --record and 33c672a's configuration: SIGNOFF OPEN, A 26 passed (antenna, slack, electrical open), B 25 passed (antenna, slack, clocks, electrical open); runs/signoff.csv holds their figures
+     - -0.847 (A), -2.157 (B), sign-off, slow
+     - -4.24 (A), -99.9 (B)
+     - 0.057 (A), -0.085 (B)
+     -
+     - DRC and LVS clean
+     -
+     - 59,707 (sign-off's count)
+     - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"

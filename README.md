@@ -18,19 +18,20 @@ and pins.
 Release 1.0 is commit 971053d, whose message begins "Release 1.0". **It is not
 signed off**: with this configuration and its pending rows `signoff` ends
 `SIGNOFF OPEN` on both revisions, with 26 checks passing and antenna,
-slack, electrical and record open on revision A, and 25 passing and
-antenna, slack, clocks, electrical and record open on revision B. Setup,
-antennas, slew and the clock tree have each had three or more attempts
-of their own (runs a29 to a33-eco3 and b04 to b06-eco1, records in
-`runs/`), and the record miss follows from the others, since its file is
-rewritten on a signed-off layout. The release therefore goes on from the
+slack and electrical open on revision A, and 25 passing and antenna,
+slack, clocks and electrical open on revision B (whole runs with
+`--record` and the configuration of 33c672a, record "Runs a35 to a37 and
+b07 to b08"; the record check is not applicable there, and
+`runs/signoff.csv` holds those runs' figures). Setup, antennas, slew and
+the clock tree have each had three or more attempts of their own (runs
+a29 to a37 and b04 to b08, records in `runs/`). The release therefore goes on from the
 best routed databases, as the closure plan allows, with every miss listed
 below with its figure and cause.
 
 | Revision | Release layout | Built by | Whole sign-off run |
 |---|---|---|---|
-| A | run a33-eco3: `make eco` on run a33's routed database with useful skew and the far clock leaf moved, finished without antenna rounds | flow of 8f1d989 (8dcc8e4 for the round, 34011c2 and 8f1d989 for its finish), netlist of d0937b5 | `SIGNOFF OPEN`: 26 passed; open: antenna, slack, electrical, record (run with commit 971053d's configuration; the run with 8dcc8e4's failed the clock check only on its unused pending row) |
-| B | run b06: routed database, finished without an antenna round; no ECO (its one round made setup worse and did not end) | flow of 64393d5, netlist of d0937b5 | `SIGNOFF OPEN`: 25 passed; open: antenna, slack, clocks, electrical, record (run with 971053d's configuration; with 8dcc8e4's, before revision B's pending rows, `SIGNOFF FAIL` on the same checks) |
+| A | run a33-eco3: `make eco` on run a33's routed database with useful skew and the far clock leaf moved, finished without antenna rounds | flow of 8f1d989 (8dcc8e4 for the round, 34011c2 and 8f1d989 for its finish), netlist of d0937b5 | `SIGNOFF OPEN`: 26 passed; open: antenna, slack, electrical (run with 33c672a's configuration and `--record`; with 971053d's, record was open too; the run with 8dcc8e4's failed the clock check only on its unused pending row) |
+| B | run b06: routed database, finished without an antenna round; no ECO (its one round made setup worse and did not end) | flow of 64393d5, netlist of d0937b5 | `SIGNOFF OPEN`: 25 passed; open: antenna, slack, clocks, electrical (run with 33c672a's configuration and `--record`; with 971053d's, record was open too; with 8dcc8e4's, before revision B's pending rows, `SIGNOFF FAIL` on the same checks) |
 
 Both whole runs pass DRC with the kit's deck, LVS, `rtl`, gate-level
 simulation, the bench, coverage, mutants, equivalence, routing,
@@ -40,16 +41,16 @@ corners, netlist, SDC for both modes, south pin order) were built, and
 the Liberty check passes at every corner. The 274 pins of both revisions
 are identical in name, layer and rectangle (`scripts/compare_pins.py`).
 The figures come from the record "Runs a33-eco2, a33-eco3 and b06 for
-release 1.0" unless a row names another.
+release 1.0" unless a row names another; the record runs of 33c672a on
+the same layouts gave the same figures.
 
 `make signoff` from a clean checkout, which rebuilds both revisions with
 their ECOs, has not been run through: in this project's runs the detailed
 route alone took 63 to 195 minutes a revision, an ECO round three hours
 and a whole sign-off run forty minutes, more than one session for both.
-`make eco` now runs revision A's two clock steps by default and two
-antenna rounds in the same session (which ended in run a33-eco2); the
-release layout itself was finished with `ECO_RESUME=detailed
-ECO_ANTENNA_ROUNDS=0`.
+`make eco` runs revision A's one round with its two clock steps and no
+antenna round by default, as the release layout was finished
+(`ECO_RESUME=detailed ECO_ANTENNA_ROUNDS=0` after a stop).
 
 ## Targets and results
 
@@ -125,9 +126,6 @@ Each miss is a row of `signoff/pending` with its figure.
   six points to placement's 40.1% and 46.3%.
 - **Global-route overflow** (A 17 in the first route and 31 in the ECO's,
   B 216): the detailed router cleared all of it.
-- **record**: `runs/signoff.csv` holds run a15's figures; it is rewritten
-  with `--record` on a layout that is signed off, and has no row for
-  revision B.
 - The met5 supply straps stop at the core, about 10 um inside the west and
   east edges; the chip's grid may need the straps taken to the edge
   (Narrows-AME integration notes).
@@ -159,6 +157,18 @@ The block is one level, so flat timing across a hierarchy does not apply.
 ## How the closure went
 
 Newest first (records in `runs/`, table in `runs/runs.rst`):
+
+- Runs a35 to a37, b07 and b08 (record "Runs a35 to a37 and b07 to b08"):
+  a second ECO round on revision A's release layout and a first on
+  revision B's, each repairing on sign-off's parasitics and routing only
+  the nets it changed. With margins of 0 the repair is small (715 changed
+  nets in A), but the detailed router stalled at 2,118 violations, shorts
+  against the unchanged nets' wires, which it keeps; unrouting only the
+  nets named in the violations (run a37) repeated the stall. A trial that
+  unrouted every net within 2 um of the violations (7,022 nets) routed to
+  no violation in 14 iterations, and the ECO's routing passes now do that
+  (dbd2c14). The record runs of both release layouts give the figures of
+  this README.
 
 - Runs a33-eco2 and a33-eco3 (record "Runs a33-eco2, a33-eco3 and b06 for
   release 1.0"): the ECO on run a33's routed layout without and with two
@@ -239,12 +249,12 @@ shared.
 | `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
 | `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
 | `make route-global`, `make route` | Port-clock edits, global routing with repair on the global routes, antenna diodes, slew and hold repair in both modes at three corners; then detailed routing, one antenna round and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna rounds, `ROUTE_THREADS=N` its threads, `ROUTE_RESUME=repaired` restarts global routing after its repair) |
-| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (revision A 2, revision B 1), each on sign-off's extraction of the layout before it (a sign-off run of the parasitics check alone, into `signoff_routed` or `signoff_roundN`), each repairing slew, capacitance, setup and hold; the first also repairs clock branches, and revision A's first runs useful skew and moves the far clock leaf (`ECO_USEFUL_SKEW=1`, `ECO_CLOCK_LEAF_LIMIT=700`). Each round takes its word of `ECO_REROUTES` (`all`: a whole global and detailed route of the repaired netlist; `changed`: the changed nets only, routed in passes that unroute the nets of the last pass's violations), `ECO_SLEW_MARGINS`, `ECO_CAP_MARGINS`, `ECO_SETUP_MARGINS` and `ECO_ANTENNA_ROUND_COUNTS` (`CAPTURE_LIMIT`: the capture-register trial; `ECO_RESUME=detailed`: start a round again from its detailed route) |
+| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (1), each on sign-off's extraction of the layout before it (a sign-off run of the parasitics check alone, into `signoff_routed` or `signoff_roundN`), each repairing slew, capacitance, setup and hold; the first also repairs clock branches, and revision A's first runs useful skew and moves the far clock leaf (`ECO_USEFUL_SKEW=1`, `ECO_CLOCK_LEAF_LIMIT=700`). Each round takes its word of `ECO_REROUTES` (`all`: a whole global and detailed route of the repaired netlist; `changed`: the changed nets only, routed in passes that unroute every net within 2 um of the last pass's violations), `ECO_SLEW_MARGINS`, `ECO_CAP_MARGINS`, `ECO_SETUP_MARGINS` and `ECO_ANTENNA_ROUND_COUNTS` (revision A's one round: `all`, no margin, no antenna round, as its release layout was made; `LAYOUT_B=route`: revision B's layout is its routed database; `CAPTURE_LIMIT`: the capture-register trial; `ECO_RESUME=detailed`: start a round again from its detailed route) |
 | `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours`, `make check-npc` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, buffer nets across macros, and placement padding for every cell whose npc layer stands under the kit's 0.27 um inside an edge |
 | `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
 | `make formal` | Proof that mutant survivor 93 is equivalent |
 | `openroad -python scripts/spot_fill.py DB [X1 Y1 X2 Y2 ...]` | Cell fill of a database in windows (um) and in 20 um bins, as the run records give it |
-| `make signoff` | For each revision, the whole `signoff run` on its layout and GDS (the ECO's by default, `LAYOUT=route` for the routed database before it) and its own checks, then the comparison of both layouts' pins; fails if any part fails. `make signoff-revision REVISION=B` does one revision |
+| `make signoff` | For each revision, the whole `signoff run` on its layout and GDS (revision A's ECO layout and revision B's routed layout by default, the release layouts; `LAYOUT_A`, `LAYOUT_B`, or `LAYOUT=eco` or `route` for both) and its own checks, then the comparison of both layouts' pins; fails if any part fails. `make signoff-revision REVISION=B` does one revision |
 | `make outline` | Cell area, free area, the outline that gives 42% at 1.6 to 1, and revision B's strip, from the layout |
 | `python3 model/gen_cases.py` | Regenerates the bench's case files from the reference model |
 | `python3 model/schedule.py check` | Checks the multiplier schedules for 5, 6 and 7 |
