@@ -248,11 +248,12 @@ $(ROUTED_SPEF) &: $(ROUTED_DB)
 # ECO_REROUTES (all: a whole global and detailed route of the repaired netlist; changed: only the nets
 # that the round changed), and the repair's margins ECO_SLEW_MARGINS and ECO_CAP_MARGINS (percent) and
 # ECO_SETUP_MARGINS (ns), and ECO_ANTENNA_ROUND_COUNTS, the antenna rounds after its detailed route. The
-# clock steps run in the first round only. Revision A's one round is run a33-eco3's (its antenna round
-# stopped with DRT-1231 after a resume, and the round was finished without one). A second round that
-# routes only its changed nets has not ended clean: runs a36 and a37 (715 changed nets on run
-# a33-eco3's layout) stalled at about 2,160 router violations however many passes unrouted their nets
-# (record "Runs a35 to a37 and b07 to b08").
+# clock steps run in the first round only. A round runs in flow/eco_round.sh: a changed-nets round
+# gives each detailed route a session of its own and routes again near the violations that are left
+# (flow/reroute.tcl), since runs a36 to a38 stalled at about 2,160 router violations when one session
+# routed more than once (records "Runs a35 to a37 and b07 to b08" and "Runs a38 and a39"). Revision
+# A's first round is run a33-eco3's (its antenna round stopped with DRT-1231 after a resume, and the
+# round was finished without one).
 ifeq ($(REVISION),B)
 ECO_ROUNDS ?= 1
 ECO_REROUTES ?= all
@@ -269,7 +270,7 @@ ECO_CAP_MARGINS ?= 0 0
 ECO_SETUP_MARGINS ?= 0 0.05
 endif
 
-$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl flow/useful_skew.tcl
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl flow/regions.tcl flow/antenna.tcl flow/port_clocks.tcl flow/hold.tcl flow/padding.tcl flow/clock_leaves.tcl flow/capture.tcl flow/useful_skew.tcl flow/eco_round.sh flow/reroute.tcl flow/window_nets.py
 	@mkdir -p $(@D)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		parasitics=$(ROUTED_PARASITICS_DIR)/parasitics; \
@@ -287,7 +288,7 @@ $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) flow/eco.tcl flow/common.tcl
 		ECO_CAP_MARGIN=$$(echo $(ECO_CAP_MARGINS) | cut -d' ' -f$$round) \
 		ECO_SETUP_MARGIN=$$(echo $(ECO_SETUP_MARGINS) | cut -d' ' -f$$round) \
 		ECO_ANTENNA_ROUNDS=$$(echo $(ECO_ANTENNA_ROUND_COUNTS) | cut -d' ' -f$$round) \
-		$(OPENROAD_RUN) -log $(BUILD_DIR)/eco/round$$round.log flow/eco.tcl || exit 1; \
+		OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco_round.sh || exit 1; \
 	done
 	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).def $(ECO_DEF)
 	cp $(BUILD_DIR)/eco/round$(ECO_ROUNDS).v $(BUILD_DIR)/eco/$(DESIGN).v

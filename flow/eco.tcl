@@ -20,6 +20,12 @@ if {$eco_round == 1} {
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "detailed"}]
 if {$resume} {
     set eco_input ${eco_stem}_detailed.odb
+    # The router's report of that route (written with it, or by flow/reroute.tcl) stands for the
+    # session's own until the session routes
+    if {[file exists ${eco_stem}_detailed.rpt]} {
+        file mkdir $reports
+        file copy -force ${eco_stem}_detailed.rpt $reports/drc.rpt
+    }
 }
 read_db $eco_input
 set stage_corners {slow fast}
@@ -277,6 +283,24 @@ if {$reroute eq "all"} {
     }
 }
 }
+# ECO_STOP=detailed ends the session after its routing, the main route or (resumed) the antenna
+# rounds, with the database in roundN_detailed.odb and the router's report in roundN_detailed.rpt, so
+# that flow/reroute.tcl can route what is left in a session of its own: a detailed route that follows
+# another detailed_route call in one session stalled in runs a36 to a38.
+proc keep_route_report {report copy} {
+    if {[file exists $report]} {
+        file copy -force $report $copy
+    } else {
+        set handle [open $copy w]
+        close $handle
+    }
+}
+proc stop_after_route {} {
+    if {[env_or ECO_STOP {}] eq "detailed"} {
+        puts "ECO_STOP=detailed: the session ends after its routing"
+        exit 0
+    }
+}
 # Bound the router's repair iterations when ROUTE_ITERATIONS is set, and write a marker report every
 # second iteration, as the routing stage does
 set iteration_args {}
@@ -296,6 +320,8 @@ if {!$resume} {
         -drc_report_iter_step 2 -verbose 1
     # Keep the whole route before the antenna rounds, so that a stop in them loses no routing
     write_db ${eco_stem}_detailed.odb
+    keep_route_report $reports/drc.rpt ${eco_stem}_detailed.rpt
+    stop_after_route
 }
 
 # Repair antennas on the new routes, and route again, ECO_ANTENNA_ROUNDS times at most (2)
@@ -309,6 +335,11 @@ for {set round 1} {$round <= [env_or ECO_ANTENNA_ROUNDS 2]} {incr round} {
     puts "Round $round: $violations nets break the antenna rule after the ECO's routing"
     insert_diodes $reports/diodes_round$round.json
     detailed_route_in_passes $route_passes $reports/drc.rpt {*}$iteration_args -verbose 1
+}
+if {$resume && [env_or ECO_STOP {}] eq "detailed"} {
+    write_db ${eco_stem}_detailed.odb
+    keep_route_report $reports/drc.rpt ${eco_stem}_detailed.rpt
+    stop_after_route
 }
 set_thread_count 4
 puts [format "ECO routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
