@@ -8,7 +8,41 @@
 # On the global routes (legalize_all 1) cells that still overlap after that, such as a repair buffer
 # that the diodes' legalization could not place (wire26018 in run a29), are legalized again; on routed
 # layouts that would move cells under their routes, so the stage stops instead.
+# Close the gaps in the diodes' numbering (ANTENNA_1 to ANTENNA_N) before repair_antennas, which
+# names its next diode after the count of diodes in the design: with ANTENNA_6 and ANTENNA_8 dropped
+# by an earlier DRT-1231 retry, run a36's 4,411 diodes ran to ANTENNA_4413, and repair_antennas
+# crashed in setDiodeLoc (signal 11 in dbInst::getBBox) in run a36 and again in a fresh session of
+# run a40, most likely on the name ANTENNA_4412 that it could not create. The highest numbers move
+# into the gaps.
+proc close_diode_gaps {} {
+    set block [ord::get_db_block]
+    set numbers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+            dict set numbers $number $inst
+        }
+    }
+    set count [dict size $numbers]
+    set high [lsort -integer -decreasing [lmap number [dict keys $numbers] {
+        expr {$number > $count ? $number : [continue]}
+    }]]
+    set moved 0
+    for {set number 1} {$number <= $count} {incr number} {
+        if {[dict exists $numbers $number]} continue
+        set inst [dict get $numbers [lindex $high $moved]]
+        if {![$inst rename ANTENNA_$number]} {
+            error "could not rename [$inst getName] to ANTENNA_$number"
+        }
+        incr moved
+    }
+    if {$moved != [llength $high]} {
+        error "diode numbering: $moved gaps for [llength $high] diodes above ANTENNA_$count"
+    }
+    puts "Diodes: $count, numbered 1 to $count ($moved renamed into gaps)"
+}
+
 proc insert_diodes {report {iterations 1} {legalize_all 0}} {
+    close_diode_gaps
     if {![catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin 30} message]} {
         return 0
     }
