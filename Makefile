@@ -253,7 +253,8 @@ $(ROUTED_SPEF) &: $(ROUTED_DB)
 # (flow/reroute.tcl), since runs a36 to a38 stalled at about 2,160 router violations when one session
 # routed more than once (records "Runs a35 to a37 and b07 to b08" and "Runs a38 and a39"). Revision
 # A's first round is run a33-eco3's (its antenna round stopped with DRT-1231 after a resume, and the
-# round was finished without one).
+# round was finished without one). ECO_ROUNDS=2 ECO_ANTENNA_ROUND_COUNTS="0 1" adds the second round
+# of runs a36 and a39 to a41, which sign-off read at -1.036 ns of setup against the first's -0.847.
 ifeq ($(REVISION),B)
 ECO_ROUNDS ?= 1
 ECO_REROUTES ?= all

@@ -761,3 +761,43 @@ defines it.
      -
      - 59,707 (sign-off's count)
      - "Runs a35 to a37 and b07 to b08: ECO rounds that route only their changed nets"
+   * - a38
+     - ECO round 2 on run a33-eco3's layout as a36, with dbd2c14's passes (nets within 2 um of the violations unrouted between passes) in one session: passes 1 and 2 both ended at 2,157 violations; stopped by its process group in pass 3
+     - +0.003 (repair's own estimate)
+     -
+     -
+     -
+     - 2,157 router violations
+     -
+     -
+     - "Runs a38 and a39: detailed routes in sessions of their own"
+   * - a39
+     - run a36's stalled route (2,118 violations) routed again near its violations in a session of its own (flow/reroute.tcl, 7,022 nets): no violation after 14 iterations, 46.1 minutes on 8 threads
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - "Runs a38 and a39: detailed routes in sessions of their own"
+   * - a40
+     - run a39's route, first antenna round (386 nets) after the diode-numbering fix of 844d106: 355 violations after the session's bounded route, none after a reroute session (24.8 minutes); 56 nets left over the rule; stopped in its second antenna round for time
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - "Runs a38 and a39: detailed routes in sessions of their own"
+   * - a41
+     - run a40's route finished with no further antenna round (flow/eco_round.sh, ECO_ROUND_FROM=reroute); whole sign-off run: SIGNOFF OPEN, 26 passed, antenna (56 nets), slack and electrical (846 slew pins) open; not adopted, its setup being worse than the release layout's
+     - -1.036 (sign-off, slow, 10 endpoints; -0.647 in the ECO's extraction)
+     - -5.27
+     - passes (sign-off, 0.057)
+     -
+     - 0 router violations; DRC and LVS clean
+     -
+     - 59,707 (sign-off's count)
+     - "Runs a38 and a39: detailed routes in sessions of their own"

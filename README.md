@@ -24,7 +24,7 @@ slack, clocks and electrical open on revision B (whole runs with
 b07 to b08"; the record check is not applicable there, and
 `runs/signoff.csv` holds those runs' figures). Setup, antennas, slew and
 the clock tree have each had three or more attempts of their own (runs
-a29 to a37 and b04 to b08, records in `runs/`). The release therefore goes on from the
+a29 to a41 and b04 to b09, records in `runs/`). The release therefore goes on from the
 best routed databases, as the closure plan allows, with every miss listed
 below with its figure and cause.
 
@@ -112,7 +112,8 @@ Each miss is a row of `signoff/pending` with its figure.
   resumed, with `DRT-1231` and 6,502 router violations; revision B's
   finishing round stopped with `DRT-1231`. Where the rounds did end (run
   a33-eco2) they left 27 nets, whose diodes could not be legalized beside
-  their pins.
+  their pins; revision A's second ECO round (run a41, not the release
+  layout) left 56 after one antenna round.
 - **Slew and capacitance** (A 1,129 and 16 pins, B 2,483 and 75 at the
   slow corner). Long nets with wire buffers (worst `wire24321/A` at 4.12
   ns in A) and the SRAM `dout1` pins of `u_mix_bank0`; the ECO's
@@ -158,6 +159,21 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 Newest first (records in `runs/`, table in `runs/runs.rst`):
 
+- Runs a38 to a41 and b09 (record "Runs a38 and a39: detailed routes in
+  sessions of their own"): every stalled ECO route of runs a36 to a38 was
+  a `detailed_route` call that followed another in the same OpenROAD
+  session, and the same unrouting in a new session routed clean. A
+  changed-nets round now runs each detailed route in a session of its own
+  (`flow/eco_round.sh`, `flow/reroute.tcl`), and the antenna rounds close
+  the gaps in the diodes' numbering, which had crashed `repair_antennas`.
+  Revision A's second round (run a41) routed clean with one antenna round:
+  sign-off reads 56 antenna nets (382 on the release layout) and 846 slew
+  pins (1,129), but setup -1.036 ns on 10 endpoints (-0.847 ns on 18),
+  because the rerouted neighbourhoods and new diodes changed the routes
+  that its repair had read. It stays a run, not the release layout.
+  Revision B's changed-nets round took over 20 minutes an iteration from
+  98,797 violations and was stopped.
+
 - Runs a35 to a37, b07 and b08 (record "Runs a35 to a37 and b07 to b08"):
   a second ECO round on revision A's release layout and a first on
   revision B's, each repairing on sign-off's parasitics and routing only
@@ -166,8 +182,8 @@ Newest first (records in `runs/`, table in `runs/runs.rst`):
   against the unchanged nets' wires, which it keeps; unrouting only the
   nets named in the violations (run a37) repeated the stall. A trial that
   unrouted every net within 2 um of the violations (7,022 nets) routed to
-  no violation in 14 iterations, and the ECO's routing passes now do that
-  (dbd2c14). The record runs of both release layouts give the figures of
+  no violation in 14 iterations, which dbd2c14 took into the ECO's routing
+  passes. The record runs of both release layouts give the figures of
   this README.
 
 - Runs a33-eco2 and a33-eco3 (record "Runs a33-eco2, a33-eco3 and b06 for
@@ -249,7 +265,7 @@ shared.
 | `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
 | `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
 | `make route-global`, `make route` | Port-clock edits, global routing with repair on the global routes, antenna diodes, slew and hold repair in both modes at three corners; then detailed routing, one antenna round and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna rounds, `ROUTE_THREADS=N` its threads, `ROUTE_RESUME=repaired` restarts global routing after its repair) |
-| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (1), each on sign-off's extraction of the layout before it (a sign-off run of the parasitics check alone, into `signoff_routed` or `signoff_roundN`), each repairing slew, capacitance, setup and hold; the first also repairs clock branches, and revision A's first runs useful skew and moves the far clock leaf (`ECO_USEFUL_SKEW=1`, `ECO_CLOCK_LEAF_LIMIT=700`). Each round takes its word of `ECO_REROUTES` (`all`: a whole global and detailed route of the repaired netlist; `changed`: the changed nets only, routed in passes that unroute every net within 2 um of the last pass's violations), `ECO_SLEW_MARGINS`, `ECO_CAP_MARGINS`, `ECO_SETUP_MARGINS` and `ECO_ANTENNA_ROUND_COUNTS` (revision A's one round: `all`, no margin, no antenna round, as its release layout was made; `LAYOUT_B=route`: revision B's layout is its routed database; `CAPTURE_LIMIT`: the capture-register trial; `ECO_RESUME=detailed`: start a round again from its detailed route) |
+| `make gds`, `make handoff`, `make eco` | GDS stream; hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, south pin order); ECO on the routed database in `ECO_ROUNDS` rounds (1), each on sign-off's extraction of the layout before it (a sign-off run of the parasitics check alone, into `signoff_routed` or `signoff_roundN`), each repairing slew, capacitance, setup and hold; the first also repairs clock branches, and revision A's first runs useful skew and moves the far clock leaf (`ECO_USEFUL_SKEW=1`, `ECO_CLOCK_LEAF_LIMIT=700`). Each round takes its word of `ECO_REROUTES` (`all`: a whole global and detailed route of the repaired netlist; `changed`: the changed nets only, each detailed route in an OpenROAD session of its own, with `flow/reroute.tcl` routing again every net within 2 um of the violations left, as `flow/eco_round.sh` chains them; `ECO_ROUND_FROM=reroute` starts there), `ECO_SLEW_MARGINS`, `ECO_CAP_MARGINS`, `ECO_SETUP_MARGINS` and `ECO_ANTENNA_ROUND_COUNTS` (revision A's one round: `all`, no margin, no antenna round, as its release layout was made; `LAYOUT_B=route`: revision B's layout is its routed database; `CAPTURE_LIMIT`: the capture-register trial; `ECO_RESUME=detailed`: start a round again from its detailed route) |
 | `make scan-sim`, `make xcheck`, `make check-targets`, `make check-detours`, `make check-npc` | Scan shift simulation, four-state check after reset, utilization, pin and clock-tree targets, buffer nets across macros, and placement padding for every cell whose npc layer stands under the kit's 0.27 um inside an edge |
 | `make pin-tables`, `make check-pin-tables` | Compare both revisions' pins and write or check the integration notes' pin and supply tables |
 | `make formal` | Proof that mutant survivor 93 is equivalent |
