@@ -123,16 +123,21 @@ early: $(PLACED_DB)
 
 # Floorplan and scan targets on the placed design
 PLACED_FOR_CHECK ?= $(PLACED_DB)
+# Stage of that database for the check's utilization band: global or placed
+CHECK_STAGE ?= placed
 
 check-floorplan: $(PLACED_FOR_CHECK)
-	CHECK_DB=$(PLACED_FOR_CHECK) timeout 900 $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$(PLACED_FOR_CHECK) CHECK_STAGE=$(CHECK_STAGE) timeout 900 $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# Continuous integration: stops after global placement
+# Continuous integration: stops after global placement, and holds both revisions' global placements to
+# the floorplan and scan targets
 ci:
 	$(SIGNOFF) run $(CONFIG) -D suffix=-ci --only lock,design,bench,coverage,mutants,goals
 	$(MAKE) place-global PLACE_TIMING=0
 	$(SIGNOFF) run $(CONFIG) -D suffix=-ci --early $(GLOBAL_DB)
-	$(MAKE) check-floorplan PLACED_FOR_CHECK=$(GLOBAL_DB) PLACE_TIMING=0
+	$(MAKE) check-floorplan PLACED_FOR_CHECK=$(GLOBAL_DB) CHECK_STAGE=global PLACE_TIMING=0
+	$(MAKE) place-global REVISION=B PLACE_TIMING=0
+	$(MAKE) check-floorplan REVISION=B PLACED_FOR_CHECK=build/rev_b/place/global.odb CHECK_STAGE=global PLACE_TIMING=0
 
 clean:
 	rm -rf build/views build/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/check

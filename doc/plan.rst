@@ -695,6 +695,39 @@ off, so the move costs no routing (run record "Runs a29 and b05"). The west and 
 below two thirds of revision B's height (1,076 um from the south edge), which
 also keeps them in revision A's southern two thirds.
 
+Utilization by stage
+   The target applies to the routed layout, within a point. Before routing,
+   repair, the clock trees, the ECO and the antenna diodes are still to
+   come, so the floorplan check (``make check-floorplan``, and CI on both
+   revisions' global placements) holds a stage to the band from which the
+   growth that the run records measure reaches the target: from
+   (target - 1) / highest growth to (target + 1) / lowest growth. From
+   global placement, which CI checks, the cell area grows by 1.314 to
+   1.363 to the routed layout: 628,448 um2 at revision A's global placement
+   to 825,573 (run a33 routed), 833,547 (run a33-eco2) and 828,181 um2
+   (run a33-eco3), and 625,182 um2 at revision B's to 852,324 um2 (run b06
+   routed), all of the netlist of d0937b5. From detailed placement it grows
+   by 1.102 to 1.125 (revision A from 40.1% to 44.2, 44.6 and 44.3%,
+   revision B from 46.3% to 52.1%). The bands are therefore:
+
+   .. list-table:: Utilization bands of the floorplan check (%)
+      :header-rows: 1
+
+      * - Stage
+        - Revision A (42% target)
+        - Revision B (48% target)
+      * - Global placement
+        - 30.1 to 32.7
+        - 34.5 to 37.3
+      * - Detailed placement
+        - 36.4 to 39.0
+        - 41.8 to 44.5
+
+   The one point that the target check allows applies to the routed
+   layout only. The bands follow the records: a layout that grows more or
+   less than these runs moves them, and they are never widened to pass a
+   stage.
+
 Pins
 ~~~~
 

@@ -433,6 +433,62 @@ A shift test cannot see two flip-flops swapped within a chain, and a
 zero-delay simulation cannot show whether the lockup latch covers the skew
 between the domains; shift-mode timing covers both.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan``) holds a placed
+database or a DEF to the floorplan and scan targets, and CI runs it on the
+global placements of both revisions (``CHECK_STAGE=global``); by default it
+checks the detailed placement (``CHECK_STAGE=placed``). It fails on:
+
+- the block's utilization outside its stage's band (Narrows-AME plan,
+  section Floorplan, Utilization by stage), and any cluster above 60%,
+- a macro count other than nine, an orientation other than R0, MX, MY or
+  R180, a macro without a placement blockage over its 10 um halo, a row in
+  a halo, and, on a legal placement, a cell in a halo (a global placement
+  is not legal yet, and the check says that it leaves this test out),
+- a port off its edge, out of the south pins' hand-off order, above two
+  thirds of revision B's height on the west or east edge, or with a pin
+  above met4,
+- signal routing layers other than met1 to met4,
+- scan ports other than six of each, no scan flip-flops, chains not
+  stitched, a chain that does not end on its ``scan_out``, chains that do
+  not hold every scan flip-flop or differ by more than one in length, a
+  synchronizer first stage at a chain end or ahead of the lockup latch,
+  and chain 5 without exactly one lockup latch,
+- a stage other than ``global`` or ``placed``, a database or pending list
+  that does not exist, or a placement that is not legal at stage
+  ``placed``.
+
+A fault that ``signoff/pending`` names under its key, with the figure
+that the check reads in the row, is reported ``OPEN`` rather than passed,
+and the check then ends "Floorplan check open" with status 0; only the
+utilization band has a key (``floorplan_utilization``). A pending row
+without the figure read does not hold the fault, so a change in cell area
+fails CI until the row gives the new figure. The commands below were run
+and ended as their comments say (run record "Floorplan check: utilization
+by stage"); the checks of chain ends, lengths, synchronizer stages and the
+lockup latch were not made to fail on a bad input:
+
+::
+
+   # the band, without the pending row: FAIL block utilization 33.6% at
+   # stage global, band 30.1% to 32.7% for the 42% target, status 1
+   make place-global PLACE_TIMING=0
+   CHECK_PENDING=/dev/null make check-floorplan \
+       PLACED_FOR_CHECK=build/rev_a/place/global.odb CHECK_STAGE=global
+
+   # chains not stitched and routing layers not set: the power grid's
+   # database, before placement (3 faults, status 1)
+   CHECK_DB=build/rev_a/pdn/pdn.odb CHECK_STAGE=global \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+   # tests/cases/floorplan_bad.def: 0.0% utilization, u_context2 placed R90,
+   # no keep-outs, rows in the north halos, irq on the north edge,
+   # frame_strobe at 1,400 um, no scan ports (274 faults, status 1)
+   CHECK_DB=tests/cases/floorplan_bad.def CHECK_STAGE=placed \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 What is not checked
 -------------------
 

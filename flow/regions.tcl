@@ -4,6 +4,10 @@ set region_halo 10.0
 set region_limit_pct 60.0
 set revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) ne "" ? $::env(REVISION) : "A"}]
 set utilization_target_pct [expr {$revision eq "B" ? 48.0 : 42.0}]
+# Growth of the counted cell area from a stage to the routed layout, lowest and highest that the run
+# records measure (plan, section Floorplan): the floorplan check holds a stage's utilization to the band
+# from which that growth reaches the target within its point
+set utilization_growth {global {1.314 1.363} placed {1.102 1.125}}
 
 # SRAM instances of the block
 proc block_macros {} {
@@ -202,6 +206,7 @@ proc report_regions {file} {
         set total [expr {$total + $cells}]
     }
     set block_pct [expr {100.0 * $total / $free}]
+    set ::block_utilization_pct $block_pct
     puts $out [format "%-24s %-8s %12.0f %12.0f %8.1f" block - $free $total $block_pct]
     puts $out [format "Utilization %.1f%% against the %.0f%% target; highest cluster %.1f%% against the %.0f%% limit" \
         $block_pct $::utilization_target_pct $worst $::region_limit_pct]

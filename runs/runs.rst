@@ -801,3 +801,23 @@ defines it.
      -
      - 59,707 (sign-off's count)
      - "Runs a38 and a39: detailed routes in sessions of their own"
+   * - ci-a
+     - global placement of revision A without timing (CI), floorplan check: utilization 33.6% outside its band of 30.1% to 32.7%, open as pending
+     -
+     -
+     -
+     -
+     -
+     - 33.6% (628,448 um2)
+     - 59,716
+     - "Floorplan check: utilization by stage"
+   * - ci-b
+     - global placement of revision B without timing (CI), floorplan check: utilization 38.2% outside its band of 34.5% to 37.3%, open as pending
+     -
+     -
+     -
+     -
+     -
+     - 38.2% (625,182 um2)
+     - 59,716
+     - "Floorplan check: utilization by stage"

@@ -8,7 +8,25 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     error "set CHECK_DB to a placed .odb or .def that exists"
 }
 set design_file $::env(CHECK_DB)
-puts "Checking $design_file"
+# Stage of the database: global (global placement, as CI checks it) or placed (after detailed placement)
+if {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ni {global placed}} {
+    error "set CHECK_STAGE to global or placed, the stage of $design_file"
+}
+set stage $::env(CHECK_STAGE)
+# Open items: a fault whose key and figure stand in a row of this list is open, not passed
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {![file exists $pending_file]} {
+    error "the pending list $pending_file does not exist"
+}
+set pending [dict create]
+set pending_channel [open $pending_file]
+foreach line [split [read $pending_channel] \n] {
+    if {[regexp {^([^#\s]\S*)\s+(.*)$} $line -> key text]} {
+        dict set pending $key $text
+    }
+}
+close $pending_channel
+puts "Checking $design_file at stage $stage"
 if {[file extension $design_file] eq ".def"} {
     set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
     read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -26,12 +44,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / double($dbu)}]
-set die_width [expr {[$die dx] / double($dbu)}]
 set failures {}
+set open_items {}
 
 proc fail {message} {
     lappend ::failures $message
     puts "FAIL $message"
+}
+
+# A fault that the pending list names under key, with its figure in the row, is open; any other fails
+proc open_or_fail {key figure message} {
+    if {[dict exists $::pending $key] && [string first $figure [dict get $::pending $key]] >= 0} {
+        lappend ::open_items $key
+        puts "OPEN $message (pending row $key)"
+    } elseif {[dict exists $::pending $key]} {
+        fail "$message, and pending row $key does not give $figure"
+    } else {
+        fail $message
+    }
 }
 
 proc pass {message} {
@@ -58,6 +88,20 @@ if {$worst > $region_limit_pct} {
 } else {
     pass [format "every region at or below %.0f%% (highest %.1f%%)" $region_limit_pct $worst]
 }
+# The block at this stage: the routed layout must meet the target within a point after the growth
+# that the run records measure from this stage, so the stage's figure must lie in the band between
+# (target - 1) / highest growth and (target + 1) / lowest growth
+lassign [dict get $utilization_growth $stage] growth_low growth_high
+set band_low [expr {($utilization_target_pct - 1.0) / $growth_high}]
+set band_high [expr {($utilization_target_pct + 1.0) / $growth_low}]
+set utilization_figure [format "%.1f%%" $block_utilization_pct]
+set utilization_message [format "block utilization %s at stage %s, band %.1f%% to %.1f%% for the %.0f%% target (growth %.3f to %.3f to the routed layout)" \
+    $utilization_figure $stage $band_low $band_high $utilization_target_pct $growth_low $growth_high]
+if {$block_utilization_pct < $band_low || $block_utilization_pct > $band_high} {
+    open_or_fail floorplan_utilization $utilization_figure $utilization_message
+} else {
+    pass $utilization_message
+}
 
 # Macros: unrotated, with a keep-out over the halo, no rows and no cells inside it
 puts "Checking macros and halos"
@@ -68,8 +112,9 @@ if {[llength $macros] != 9} {
 }
 foreach inst $macros {
     set name [$inst getName]
-    if {[$inst getOrient] ni {R0 MY}} {
-        fail "$name is placed [$inst getOrient]; only R0 and MY are allowed"
+    # The four unrotated orientations (plan, section Floorplan)
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        fail "$name is placed [$inst getOrient]; only R0, MX, MY and R180 are allowed"
     }
     set halo [halo_box $inst]
     set covered 0
@@ -94,6 +139,9 @@ foreach inst $macros {
 
 # Judge cells in halos only once placement is legal: global placement still overlaps the keep-outs
 set legal [expr {![catch {tee -variable placement_log -quiet {check_placement}}]}]
+if {$stage eq "placed" && !$legal} {
+    fail "the placement is not legal at stage placed"
+}
 if {$legal} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -123,8 +171,11 @@ foreach line [split [read $order_file] \n] {
 }
 close $order_file
 set east_pins {frame_strobe irq}
-set revision_b_strip [expr {[free_area] / 8.0 / $die_width}]
-set side_limit [expr {min(2.0 / 3.0 * $die_height, 2.0 / 3.0 * ($die_height - $revision_b_strip))}]
+# Below two thirds of revision B's height, which is also below two thirds of revision A's: revision B
+# is 1,614.34 um high, revision A less the north strip of an eighth of its free area (plan, section
+# Floorplan), and a revision B database is itself that height
+set revision_b_strip [expr {$revision eq "B" ? 0.0 : $die_height - 1614.34}]
+set side_limit [expr {2.0 / 3.0 * ($die_height - $revision_b_strip)}]
 puts [format "     west and east pins must lie below %.1f um (revision B strip %.1f um)" $side_limit $revision_b_strip]
 set previous_x -1
 set south_seen 0
@@ -194,7 +245,7 @@ if {$top_layer eq "NULL" || [$top_layer getName] ne "met4" || [[[ord::get_db_tec
     pass "signals route on met1 to met4"
 }
 
-# Scan ports and, once stitched, six chains of equal length
+# Scan ports and six chains of equal length
 puts "Checking scan"
 foreach port {scan_in scan_out} {
     set count 0
@@ -253,7 +304,8 @@ foreach inst [$block getInsts] {
 if {![llength $flops]} {
     fail "no scan flip-flops"
 } elseif {$stitched == 0} {
-    pass "[llength $flops] scan flip-flops, chains not stitched yet"
+    # Global placement stitches the chains, so every checked stage has them
+    fail "[llength $flops] scan flip-flops, and the chains are not stitched"
 } else {
     set lengths {}
     for {set chain 0} {$chain < 6} {incr chain} {
@@ -302,4 +354,8 @@ if {![llength $flops]} {
 if {[llength $failures]} {
     error "floorplan check failed: [llength $failures] faults in $design_file"
 }
-puts "Floorplan check passed: $design_file"
+if {[llength $open_items]} {
+    puts "Floorplan check open: [llength $open_items] faults on the pending list ([join $open_items {, }]), none other, in $design_file"
+} else {
+    puts "Floorplan check passed: $design_file"
+}

@@ -15,7 +15,7 @@ COMPONENTS 9 ;
     - u_mix_bank3.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1776520 573920 ) N ;
     - u_context0.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 1128800 ) FN ;
     - u_context1.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 922760 1128800 ) N ;
-    - u_context2.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1776520 1128800 ) S ;
+    - u_context2.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1776520 1128800 ) W ;
 END COMPONENTS
 PINS 2 ;
     - irq + NET irq + DIRECTION OUTPUT + USE SIGNAL

@@ -70,6 +70,7 @@ same on both, as the netlist is.
 | core_clk setup, routed, sign-off | 0 ns at every corner | **-0.847 ns** at the slow corner, 18 endpoints, 4.24 ns in all (routed before the ECO: -0.538 ns, 112 endpoints) | **-2.157 ns** at slow, 305 endpoints |
 | Hold, routed, sign-off | 0 ns at every corner, both modes | passes (0.057 ns) | **-0.085 ns** at slow, -0.038 ns at fast |
 | Utilization | 42% (A), 48% (B), within a point | **44.3%** (routed, target check) | **52.1%** |
+| Utilization at global placement (floorplan check in CI) | 30.1% to 32.7% (A), 34.5% to 37.3% (B) | **33.6%** (run ci-a) | **38.2%** (run ci-b) |
 | Clock skew, core_clk, slow corner | 0.6 ns, insertion 4.5 ns | **0.608 ns**, insertion 3.681 to 4.289 ns (target check) | **1.147 ns**, insertion 4.296 to **5.443 ns** |
 | Port registers from the mean clock arrival | 0.5 ns | passes | **0.629 ns** (5 of 443) |
 | Clock-pin slew, typical | 150 ps | passes | **385.5 ps** on 14 pins |
@@ -124,7 +125,10 @@ Each miss is a row of `signoff/pending` with its figure.
   0.6 ns by 8 ps (0.608 ns) since the useful skew.
 - **Utilization** (A 44.3%, B 52.1% against 42% and 48%): the trees,
   repair on the global routes, the ECO and the antenna diodes add four to
-  six points to placement's 40.1% and 46.3%.
+  six points to placement's 40.1% and 46.3%. CI's floorplan check holds
+  the global placements to the bands from which the measured growth
+  reaches the targets, and both lie above them (A 33.6%, B 38.2%; record
+  "Floorplan check: utilization by stage").
 - **Global-route overflow** (A 17 in the first route and 31 in the ECO's,
   B 216): the detailed router cleared all of it.
 - The met5 supply straps stop at the core, about 10 um inside the west and
@@ -249,8 +253,13 @@ sky130hd kit and its SRAM macros are read from `$PDK_ROOT`, and OpenROAD's
 sky130hd platform files from `$FLOW_HOME`.
 
 The test command is `.ci/run`. It runs the bench, coverage and mutants with
-`signoff`, the flow through global placement, `signoff run --early` on the
-placed database and the floorplan check.
+`signoff`, the flow through global placement, `signoff run --early` on
+revision A's placed database, and the floorplan check on the global
+placements of both revisions. The floorplan check fails on any miss of its
+targets; a miss that `signoff/pending` names with the figure that the
+check reads is reported open instead, and today that is the utilization of
+both revisions (row `floorplan_utilization`). At global placement the
+check cannot yet judge cells in the macros' halos, and says so.
 
 Every stage takes `REVISION=A` (the default) or `REVISION=B` and builds into
 `build/rev_a` or `build/rev_b`; the netlist and macro views in `build/` are
@@ -261,7 +270,7 @@ shared.
 | `make synth` | Synthesis with Yosys |
 | `make place` | Floorplan, power grid, scan, global and detailed placement |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, scan chains, layers |
+| `make check-floorplan` | Utilization against the band of its stage (`CHECK_STAGE=placed`, the default, or `global`; plan, section Floorplan) and the cluster limit, keep-outs, pin sides, macro orientation, scan chains, routing layers (verification guide, section Floorplan check) |
 | `make budget` | Cluster utilization after repair and nets across every cut, for revision A and revision B's outline |
 | `make cts` | Clock trees, then setup repair and hold repair in both modes at three corners |
 | `make route-global`, `make route` | Port-clock edits, global routing with repair on the global routes, antenna diodes, slew and hold repair in both modes at three corners; then detailed routing, one antenna round and fill, and the routed picture (`ROUTE_ITERATIONS=N` bounds the router, `ANTENNA_ROUNDS=N` the antenna rounds, `ROUTE_THREADS=N` its threads, `ROUTE_RESUME=repaired` restarts global routing after its repair) |
