@@ -63,13 +63,13 @@ bypasses. Each reset must be held low for at least 8 core cycles and at least
 4 fabric cycles, whichever is longer (100 ns at the nominal clocks), and both
 clocks must run during a reset (Narrows-AME interface, section Resets).
 
-The AHB-Lite master must start its first transfer no earlier than the third
-rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises. After a core reset
-the block answers ERROR until its core-ready flag has crossed into the fabric
-domain, at most 3 core cycles plus 3 fabric cycles after ``core_rst_n``
-rises. The memories are undefined after a core reset, so firmware must reload
-the context, coefficient and command-list memories before it sets
-``CTRL.ENABLE``.
+The AHB-Lite master must start its first transfer to this slave no earlier
+than the third rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises.
+After a core reset the block answers ERROR until its core-ready flag has
+crossed into the fabric domain, at most 3 core cycles plus 3 fabric cycles
+after ``core_rst_n`` rises. The memories are undefined after a core reset, so
+firmware must reload the context, coefficient and command-list memories before
+it sets ``CTRL.ENABLE``.
 
 Audio hub
 ---------
@@ -77,8 +77,9 @@ Audio hub
 The hub must answer every accepted fetch request exactly once, in request
 order, with ``fetch_rsp_voice`` equal to bits [23:18] of the request address,
 within 64 core cycles of accepting the request. The block keeps
-``fetch_rsp_ready`` high while it is out of reset. A latency above 28 cycles
-slows a pass at pitch ratio 4 but changes no sample.
+``fetch_rsp_ready`` high while it is out of reset. At the delivered size (5
+multipliers) a latency above 37 cycles slows a pass at pitch ratio 4 but
+changes no sample.
 
 The hub's fetch and mix-output port logic must be reset with ``core_rst_n``.
 A core reset abandons the frame in progress, with any drain under way. A hub

@@ -127,6 +127,9 @@ edge of the clock given in the table.
      - core
      - Interrupt, active high level
 
+Either clock may run at any frequency up to its rated one, at any ratio to
+the other.
+
 A transfer on a valid/ready stream takes place in a cycle in which both valid
 and ready are high. Once valid is high it stays high, with its data unchanged,
 until the transfer. Ready may change at any time.
@@ -171,7 +174,15 @@ voice, so a five-pass frame of 64 voices each takes eleven entries. If entry
 executed and the frame then ends as if END followed it. The frame ends when
 the END has been reached, every voice before it has been stored back and every
 drain before it has had its last transfer accepted. ``STATUS.BUSY`` then falls,
-``IRQ_STATUS.FRAME_DONE`` is set and ``FRAME_COUNT`` is incremented.
+and ``IRQ_STATUS.FRAME_DONE`` is set and ``FRAME_COUNT`` is incremented at
+the next rising edge of ``core_clk``. When the frame's last drain transfer is
+accepted at edge D, ``STATUS.BUSY`` falls at edge D+2. When the END follows
+voices with no DRAIN after them, ``STATUS.BUSY`` falls at most 860 core
+cycles after the last fetch response at W = 6, 730 at W = 5 and 580 at
+W = 4. A rising edge of ``frame_strobe`` that is first sampled high at the
+edge after the one at which ``STATUS.BUSY`` falls, or later, starts a frame
+(at D+3 or later after a drain); one sampled high at that edge or earlier
+sets ``IRQ_STATUS.OVERRUN``.
 
 A run of VOICE commands followed by a DRAIN is a pass. A pass without voices
 is allowed. Its drain sends zeros if the mix banks hold no mix (see below).
@@ -184,7 +195,8 @@ Frame strobe against a frame in progress
 Frame strobe while disabled
    While ``CTRL.ENABLE`` is 0 a rising edge of ``frame_strobe`` is ignored and
    sets no flag. Clearing ``CTRL.ENABLE`` during a frame lets that frame
-   complete.
+   complete. For a ``CTRL.ENABLE`` write that meets a strobe edge the order
+   is free, and the frame starts whole or not at all.
 
 Sample fetch
 ------------
@@ -193,7 +205,7 @@ For each voice that it processes, the engine requests exactly the source
 samples that the voice consumes in 128 output samples, as sample pairs in
 ascending order (section Resampler of the plan gives the range). Pair index p
 of voice v is requested with ``fetch_req_addr = {v, p}``. The pair index is 18
-bits and wraps.
+bits and wraps. The requests of one run all come before those of the next.
 
 The hub must return one response for each accepted request, in the order of
 the requests, with ``fetch_rsp_voice`` equal to the voice of the request. The
@@ -210,7 +222,8 @@ Wrong voice tag
 Stray response
    A response that arrives while no request is outstanding is accepted and
    discarded, and sets ``IRQ_STATUS.STRAY_RESPONSE``, except during the
-   discard window after a core reset.
+   discard window after a core reset. A response accepted in the same cycle
+   as a request is not that request's response.
 
 Discard window
    After a core reset the engine accepts and silently discards every
@@ -222,9 +235,13 @@ drain's last transfer has been accepted, so that a voice that the hub builds
 from the previous pass's mix (a submix return) reads only completed samples.
 The context of that voice may be loaded earlier.
 
-At the full rate of one output sample every four cycles a voice at pitch ratio
-4 consumes one pair every two cycles. The 16-pair buffer sustains that rate
-for a response latency of up to 28 cycles. Longer latencies only slow the
+The engine takes one output sample of a voice every W core cycles, with W = 4
+at 7 multipliers, 5 at 6 and 6 at 5 (Narrows-AME plan, section Multiplier
+budget and schedule), so a voice at pitch ratio 4 consumes two pairs every W
+cycles. The 16-pair buffer sustains that rate for a response latency of up to
+23 cycles at W = 4, 30 at W = 5 and 37 at W = 6. When the sample index n of
+every voice's source position is odd, so that each first pair keeps both
+samples, the figures are 27, 35 and 43 cycles. Longer latencies only slow the
 pass. The output is the same.
 
 Mix output
@@ -242,11 +259,15 @@ Drain against backpressure
 
 Empty banks
    A core reset and every completed drain mark the banks as holding no mix
-   (``STATUS.CLEAR`` = 1). The first voice that starts while the mark is set
-   writes its products into the banks instead of adding them, and clears the
-   mark. Because every voice sends to all 16 channels (a zero gain sends a
-   zero), that voice sets every word. A drain that starts while the mark is
-   set sends 512 transfers of zeros.
+   (``STATUS.CLEAR`` = 1). The first voice whose context load completes while
+   the mark is set and no drain is pending writes its products into the banks
+   instead of adding them, and clears the mark. ``STATUS.CLEAR`` falls from 0
+   to 18 core cycles after the first cycle in which ``fetch_req_valid`` is
+   high with that voice's first request. After a core reset that request waits
+   for the end of the discard window, and the mark may then fall before it.
+   Because every voice sends to all 16 channels (a zero gain sends a zero),
+   that voice sets every word. A drain that starts while the mark is set sends
+   512 transfers of zeros.
 
 AHB-Lite slave
 --------------
@@ -259,9 +280,18 @@ is high while no transfer is in its data phase, and during reset.
 
 The time that an access spends in the core domain is bounded, as the table
 gives in core cycles from the cycle in which the access reaches the engine to
-the cycle in which the engine reports it done. The bridge's synchronizers add
-a few cycles of each clock before and after that time. Context words 0 to 7
-(the send gains) are reached over a narrow link to the gain loader, which
+the cycle in which the engine reports it done. Beyond that time, the bridge's
+synchronizers add at most 4 core cycles and 4 fabric cycles from the end of a
+transfer's address phase to the end of its data phase, one fabric cycle more
+for a write, when the previous transfer to this slave ended at least 3 core
+cycles and 2 fabric cycles before that address phase ends (3 core cycles and 1
+fabric cycle for a write). A transfer that follows sooner, such as one whose
+address phase falls in the last cycle of the previous data phase, takes at
+most 7 core cycles and 6 fabric cycles beyond its time in the core, read or
+write. An ERROR response from the core takes one fabric cycle more. No
+transfer takes longer than its time in the core plus 7 core cycles and 6
+fabric cycles, or 7 fabric cycles when it ends with ERROR. Context words 0 to
+7 (the send gains) are reached over a narrow link to the gain loader, which
 holds port 0 of ``u_context0`` beside the send units, so these accesses take
 longer than the others.
 
@@ -276,10 +306,14 @@ longer than the others.
      - up to 16 (a context load)
      - 25 for a write, 27 for a read
      - 43
-   * - Other context words, coefficients, command list
+   * - Other context words, presets, command list, resampler table reads
      - up to 16 (a context load or store, or a preset load)
      - 3
      - 19
+   * - Resampler table writes
+     - up to 17 (a preset load, then the hold of section Resampler table)
+     - 3
+     - 20
    * - Registers and unmapped addresses
      - none
      - none
@@ -367,8 +401,10 @@ Address map
 Every other address in the 64 KB space gives ERROR, including context words
 24 to 31 of each voice. Register bits that are not listed read as zero and
 ignore writes. ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``, one core cycle after the bits change. An event that sets an
-``IRQ_STATUS`` bit in the same cycle as a write clears it leaves the bit set.
+``IRQ_ENABLE``, one core cycle after the bits change. OVERRUN, TAG_ERROR and
+STRAY_RESPONSE are set two core cycles after the strobe edge or the response
+that causes them. An event that sets an ``IRQ_STATUS`` bit in the same cycle
+as a write clears it leaves the bit set.
 
 Voice contexts
 ~~~~~~~~~~~~~~
@@ -454,7 +490,8 @@ Context words of a loaded voice
    at the voice's next load. The bus is never held for a store. At the port,
    the engine's first fetch request for a run of a voice comes after the load
    has started, so a write that completes after that request always takes
-   effect at the next load.
+   effect at the next load. A run's context load, with its preset read,
+   starts after the last fetch response of the run two before it.
 
 Send gains
    The gain loader reads words 0 to 7 of a voice at the start of its context
@@ -487,9 +524,12 @@ Presets
    voice uses the old word and the next voice with that preset the new one.
 
 Command list
-   The engine reads one entry at a time, shortly before it executes it. A
-   write to an entry that the walk has not reached takes effect in this
-   frame, a write to an entry already read takes effect in the next frame.
+   The engine reads one entry at a time, shortly before it executes it.
+   Entry 0 is read when the frame starts. Every later entry is read after
+   the context load of the previous entry's last run is complete or, when
+   the previous entry is a DRAIN, after its drain has started. A write to
+   an entry that the walk has not reached takes effect in this frame, a
+   write to an entry already read takes effect in the next frame.
    For an entry that is being read at the time of the write the order is free.
 
 Resets
@@ -501,24 +541,34 @@ the synchronizers are bypassed. Each reset must be held low for at least 8
 core cycles and at least 4 fabric cycles, whichever is longer (100 ns at the
 nominal clocks). Both clocks must run during a reset.
 
+Outside a reset, ``fabric_clk`` may stop at any time, and a transfer under
+way completes once the clock runs again. ``core_clk`` may stop only while
+``STATUS.BUSY`` is 0, and a transfer to this slave then waits, with
+``ahb_hreadyout`` low, until ``core_clk`` runs again.
+
 Core reset alone
    All core registers are cleared. ``fetch_req_valid``, ``fetch_rsp_ready``,
    ``mix_out_valid`` and ``irq`` are low from the assertion of ``core_rst_n``
-   until the core is out of reset. A frame in progress is abandoned and the
-   register values return to their reset values. The contents of the context,
-   coefficient and command-list memories are undefined after a core reset,
-   because a reset that arrives while a write is under way can corrupt the
-   word written. ``CTRL.ENABLE`` is 0, so no frame starts until firmware has
-   reloaded the memories and set it. The mix banks are marked as holding no
-   mix. The hub's fetch and mix-output port logic must be reset with
-   ``core_rst_n`` (Narrows-AME integration notes), and stale responses are
-   absorbed by the discard window.
+   until the core is out of reset. ``fetch_rsp_ready`` rises at the third
+   rising edge of ``core_clk`` after ``core_rst_n`` rises (the first with
+   ``scan_mode`` high), or at the fourth when ``core_rst_n`` rises within the
+   synchronizer's recovery time before an edge. A frame in progress is
+   abandoned and the register values return to their reset values. The
+   contents of the context, coefficient and command-list memories are
+   undefined after a core reset, because a reset that arrives while a write is
+   under way can corrupt the word written. ``CTRL.ENABLE`` is 0, so no frame
+   starts until firmware has reloaded the memories and set it. The mix banks
+   are marked as holding no mix. The hub's fetch and mix-output port logic
+   must be reset with ``core_rst_n`` (Narrows-AME integration notes), and
+   stale responses are absorbed by the discard window.
 
 Core reset seen from the bus
    A core-ready flag, cleared by the core reset and set once the core is out
    of reset, crosses into the fabric domain through a two-stage synchronizer.
    While it is low every transfer gets ERROR, and a transfer that is waiting
    for the core is abandoned with ERROR, so a core reset never stalls the bus.
+   A transfer whose access the core carried out before the reset may still
+   end with OKAY.
    The flag is seen high at most 3 core cycles plus 3 fabric cycles after
    ``core_rst_n`` rises. A transfer whose data phase starts earlier gets
    ERROR.
@@ -536,8 +586,8 @@ Fabric reset alone
    once it is done. While the fabric domain
    is in reset, and in the first two fabric cycles after ``fabric_rst_n``
    rises (the synchronizer), the slave ignores the bus and holds
-   ``ahb_hreadyout`` high. The master must start its first transfer no
-   earlier than the third rising edge of ``fabric_clk`` after
+   ``ahb_hreadyout`` high. The master must start its first transfer to this
+   slave no earlier than the third rising edge of ``fabric_clk`` after
    ``fabric_rst_n`` rises.
 
 Both resets together
