@@ -460,15 +460,20 @@ checks the detailed placement (``CHECK_STAGE=placed``). It fails on:
   that does not exist, or a placement that is not legal at stage
   ``placed``.
 
-A fault that ``signoff/pending`` names under its key, with the figure
-that the check reads in the row, is reported ``OPEN`` rather than passed,
-and the check then ends "Floorplan check open" with status 0; only the
-utilization band has a key (``floorplan_utilization``). A pending row
-without the figure read does not hold the fault, so a change in cell area
-fails CI until the row gives the new figure. The commands below were run
-and ended as their comments say (run record "Floorplan check: utilization
-by stage"); the checks of chain ends, lengths, synchronizer stages and the
-lockup latch were not made to fail on a bad input:
+A fault is reported ``OPEN`` rather than passed, and the check then ends
+"Floorplan check open" with status 0, when the row of ``signoff/pending``
+under its key gives the figure that the check reads, once, right after a
+phrase that names the revision and stage read: "revision A at global
+placement 33.6%", or "after detailed placement" at stage ``placed``. Only
+the utilization band has a key (``floorplan_utilization``). A figure that
+stands elsewhere in the row, for the other revision or stage or as a band
+limit, holds nothing; a row without the phrase, with the phrase twice or
+with another figure after it fails, so a change in cell area fails CI
+until the row gives the new figure for that revision and stage. The
+commands below were run and ended as their comments say (run record
+"Floorplan check: utilization by stage"); the checks of chain ends,
+lengths, synchronizer stages and the lockup latch were not made to fail on
+a bad input:
 
 ::
 
@@ -477,6 +482,20 @@ lockup latch were not made to fail on a bad input:
    make place-global PLACE_TIMING=0
    CHECK_PENDING=/dev/null make check-floorplan \
        PLACED_FOR_CHECK=build/rev_a/place/global.odb CHECK_STAGE=global
+
+   # a row that gives revision A's 33.6% only as revision B's figure, or
+   # only as a band limit, each beside the rest of signoff/pending: FAIL
+   # ... pending row floorplan_utilization does not give "revision A at
+   # global placement 33.6%" (or: gives "revision A at global placement
+   # 31.0%", not 33.6%), status 1
+   grep -v '^floorplan_utilization' signoff/pending > other.pending
+   cp other.pending limit.pending
+   echo 'floorplan_utilization revision B at global placement 33.6%' >> other.pending
+   echo 'floorplan_utilization revision A at global placement 31.0%, band 33.6% to 35.0%' >> limit.pending
+   CHECK_PENDING=other.pending CHECK_DB=build/rev_a/place/global.odb CHECK_STAGE=global \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+   CHECK_PENDING=limit.pending CHECK_DB=build/rev_a/place/global.odb CHECK_STAGE=global \
+       openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
    # chains not stitched and routing layers not set: the power grid's
    # database, before placement (3 faults, status 1)

@@ -109,3 +109,70 @@ printed:
 - Keep-outs, rows in halos, pin sides and order, pin layers, routing
   layers, scan ports, chain ends and lengths, synchronizer stages and the
   lockup latch already failed on a miss.
+
+The pending row by revision and stage
+-------------------------------------
+
+As first committed, the check held the utilization fault open when the
+figure that it read stood anywhere in the row ``floorplan_utilization``.
+The row gives twelve figures (both revisions, both stages and every band
+limit), so a figure of one revision or stage, or a band limit, held the
+fault of another: a revision A global placement reading 34.5%, revision
+B's lower band limit, would have ended "Floorplan check open" with status
+0. The check now holds the fault open only when the row gives the figure
+read once, right after the phrase that names the revision and stage
+("revision A at global placement", "revision B after detailed
+placement"), and fails on a row without that phrase, with it twice or with
+another figure after it. ``open_or_fail`` is the only place where the
+check takes a figure from a pending row; no other script of the project
+reads ``signoff/pending``.
+
+Runs on the databases of runs ci-a and ci-b (the global placements above,
+unchanged), with the check of this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Pending list
+     - Result
+   * - ci-a
+     - ``signoff/pending``
+     - ``OPEN block utilization 33.6% ... (pending row
+       floorplan_utilization: "revision A at global placement 33.6%")``,
+       status 0
+   * - ci-b
+     - ``signoff/pending`` (``REVISION=B``)
+     - ``OPEN block utilization 38.2% ... "revision B at global placement
+       38.2%"``, status 0
+   * - ci-a
+     - the list with the row "revision B at global placement 33.6%" only
+     - ``FAIL ... pending row floorplan_utilization does not give "revision
+       A at global placement 33.6%"``, status 1
+   * - ci-a
+     - the list with the row "revision A at global placement 31.0%, band
+       33.6% to 35.0%"
+     - ``FAIL ... gives "revision A at global placement 31.0%", not 33.6%``,
+       status 1
+   * - ci-a
+     - the list with the row "revision A after detailed placement 33.6%,
+       band 33.6%"
+     - ``FAIL ... does not give "revision A at global placement 33.6%"``,
+       status 1
+   * - ci-a
+     - the list with the row giving "revision A at global placement" twice
+       (33.6% and 34.5%)
+     - ``FAIL ... gives 2 figures after "revision A at global placement"
+       (33.6%, 34.5%)``, status 1
+   * - power grid of revision A
+     - ``signoff/pending``
+     - 3 faults, status 1, as before
+   * - ``tests/cases/floorplan_bad.def``
+     - ``signoff/pending``
+     - 274 faults, status 1, as before; the utilization fault now reads
+       ``gives "revision A after detailed placement 40.1%", not 0.0%``
+
+A scratch Tcl script (not committed) ran ``open_or_fail`` from the check
+on today's ``signoff/pending`` for each of the row's twelve figures and
+33.7%, for each revision and stage: each holds the fault open for its own
+figure only (33.6%, 38.2%, 40.1% and 46.3%).

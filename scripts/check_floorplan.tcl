@@ -52,15 +52,29 @@ proc fail {message} {
     puts "FAIL $message"
 }
 
-# A fault that the pending list names under key, with its figure in the row, is open; any other fails
-proc open_or_fail {key figure message} {
-    if {[dict exists $::pending $key] && [string first $figure [dict get $::pending $key]] >= 0} {
-        lappend ::open_items $key
-        puts "OPEN $message (pending row $key)"
-    } elseif {[dict exists $::pending $key]} {
-        fail "$message, and pending row $key does not give $figure"
-    } else {
+# A fault is open when the pending list's row under key gives, once, the figure that the check reads
+# after a phrase that names what was read (for example "revision A at global placement 33.6%"); a
+# figure that stands elsewhere in the row, for another revision or stage or as a band limit, holds
+# nothing, and any other row fails
+proc open_or_fail {key phrase figure message} {
+    if {![dict exists $::pending $key]} {
         fail $message
+        return
+    }
+    regsub -all {[^A-Za-z0-9 ]} $phrase {\\&} phrase_pattern
+    set given {}
+    foreach {whole value} [regexp -all -inline "\\m${phrase_pattern} (\[0-9\]+(?:\\.\[0-9\]+)?%)" [dict get $::pending $key]] {
+        lappend given $value
+    }
+    if {[llength $given] == 0} {
+        fail "$message, and pending row $key does not give \"$phrase $figure\""
+    } elseif {[llength $given] > 1} {
+        fail "$message, and pending row $key gives [llength $given] figures after \"$phrase\" ([join $given {, }])"
+    } elseif {[lindex $given 0] ne $figure} {
+        fail "$message, and pending row $key gives \"$phrase [lindex $given 0]\", not $figure"
+    } else {
+        lappend ::open_items $key
+        puts "OPEN $message (pending row $key: \"$phrase $figure\")"
     }
 }
 
@@ -98,7 +112,8 @@ set utilization_figure [format "%.1f%%" $block_utilization_pct]
 set utilization_message [format "block utilization %s at stage %s, band %.1f%% to %.1f%% for the %.0f%% target (growth %.3f to %.3f to the routed layout)" \
     $utilization_figure $stage $band_low $band_high $utilization_target_pct $growth_low $growth_high]
 if {$block_utilization_pct < $band_low || $block_utilization_pct > $band_high} {
-    open_or_fail floorplan_utilization $utilization_figure $utilization_message
+    open_or_fail floorplan_utilization "revision $revision [dict get {global {at global placement} placed {after detailed placement}} $stage]" \
+        $utilization_figure $utilization_message
 } else {
     pass $utilization_message
 }

@@ -256,9 +256,11 @@ The test command is `.ci/run`. It runs the bench, coverage and mutants with
 `signoff`, the flow through global placement, `signoff run --early` on
 revision A's placed database, and the floorplan check on the global
 placements of both revisions. The floorplan check fails on any miss of its
-targets; a miss that `signoff/pending` names with the figure that the
-check reads is reported open instead, and today that is the utilization of
-both revisions (row `floorplan_utilization`). At global placement the
+targets; a miss whose `signoff/pending` row gives the figure that the
+check reads, after a phrase that names the revision and stage read (such
+as "revision A at global placement 33.6%"), is reported open instead, and
+today that is the utilization of both revisions (row
+`floorplan_utilization`). At global placement the
 check cannot yet judge cells in the macros' halos, and says so.
 
 Every stage takes `REVISION=A` (the default) or `REVISION=B` and builds into
