@@ -259,15 +259,15 @@ Drain against backpressure
 
 Empty banks
    A core reset and every completed drain mark the banks as holding no mix
-   (``STATUS.CLEAR`` = 1). The first voice whose context load completes while
-   the mark is set and no drain is pending writes its products into the banks
-   instead of adding them, and clears the mark. ``STATUS.CLEAR`` falls from 0
-   to 18 core cycles after the first cycle in which ``fetch_req_valid`` is
-   high with that voice's first request. After a core reset that request waits
-   for the end of the discard window, and the mark may then fall before it.
-   Because every voice sends to all 16 channels (a zero gain sends a zero),
-   that voice sets every word. A drain that starts while the mark is set sends
-   512 transfers of zeros.
+   (``STATUS.CLEAR`` = 1). The first voice that starts while the mark is set
+   writes its products into the banks instead of adding them, and clears the
+   mark. A voice starts once its context load is complete and no drain is
+   pending. ``STATUS.CLEAR`` falls from 0 to 18 core cycles after the first
+   cycle in which ``fetch_req_valid`` is high with that voice's first request.
+   After a core reset that request waits for the end of the discard window,
+   and the mark may then fall before it. Because every voice sends to all 16
+   channels (a zero gain sends a zero), that voice sets every word. A drain
+   that starts while the mark is set sends 512 transfers of zeros.
 
 AHB-Lite slave
 --------------
